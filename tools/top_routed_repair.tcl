@@ -1,7 +1,24 @@
-# Repair of the routed top on extracted parasitics: setup and hold, routes the changes and extracts again
-repair_routed_timing \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -setup_margin $setup_margin \
-    -hold_margin $hold_margin \
-    -route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]] \
-    -more_rounds
+# Repairs of the routed top with the router's own commands. Each routes what
+# it changes and extracts again.
+
+proc routed_route_args {} {
+    list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
+}
+
+# Evens out the routed clock trees, held to the tree's skew bound
+proc repair_routed_clocks {} {
+    repair_clock_tree -max_skew $::cts_max_skew \
+        -route_args [routed_route_args] \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -more_rounds
+}
+
+# Setup, then hold, on extracted parasitics
+proc repair_routed_paths {} {
+    repair_routed_timing \
+        -extract_args [list -ext_model_file $::extraction_rules] \
+        -setup_margin $::setup_margin \
+        -hold_margin $::hold_margin \
+        -route_args [routed_route_args] \
+        -more_rounds
+}
