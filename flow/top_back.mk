@@ -21,7 +21,7 @@ define top_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_REPORTS)/run_times.txt
 endef
 
-.PHONY: top-cts top-route top-final top-gds top-signoff check-flat check-flat-bad \
+.PHONY: top-cts top-route top-repair top-final top-gds top-signoff check-flat check-flat-bad \
     check-ir-positions check-ir-positions-bad
 
 # Clock trees, the axi_clk delay chain and repair
@@ -33,7 +33,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	@cat $(TOP_REPORTS)/6_cts_crossing.txt $(TOP_REPORTS)/6_cts_summary.txt
 top-cts: $(TOP_BUILD)/6_cts.odb
 
-# Global route, detailed route, then repair on extracted parasitics
+# Global route, detailed route, and the clock trees evened out on extracted parasitics
 $(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_cts.odb flow/top_route.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
@@ -41,8 +41,17 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	@cat $(TOP_REPORTS)/7_groute_summary.txt
 top-route: $(TOP_BUILD)/7_route.odb
 
+# Port registers' leaves, the axi_clk chain, then setup and hold repair on extracted parasitics
+$(TOP_BUILD)/7_repair.stamp: $(TOP_BUILD)/7_route.odb flow/top_repair.tcl flow/top_port_clock.tcl flow/top_clock_balance.tcl \
+    $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+	$(top_stamp)
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_repair.stamp
+	$(call top_back_stage,7_repair,repair)
+	@grep -E '^(leaf|axi_clk at|port registers)' $(TOP_BUILD)/logs/7_repair.log || true
+top-repair: $(TOP_BUILD)/7_repair.odb
+
 # Fill, routing check, final database and extracted timing
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_route.odb flow/top_finish.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_repair.odb flow/top_finish.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.stamp
 	$(call top_back_stage,8_final,finish)

@@ -151,3 +151,49 @@ proc crossing_report {} {
     }
     join $lines \n
 }
+
+# On the routed top, after the clk tree has been evened out: buffers join the
+# axi_clk delay chain until the crossing registers see the two clocks within
+# half a buffer at the fast corner, where the crossing paths' hold is judged.
+# The gap is read on extracted parasitics, and the buffers go in at once, each
+# read as one chain buffer's mean delay. Returns the number put in.
+proc chain_step {corner} {
+    set delays {}
+    foreach inst [get_cells -quiet axi_clk_delay*] {
+        set name [get_full_name $inst]
+        lappend delays [expr {[pin_latency axi_clk $name/Y $corner] - [pin_latency axi_clk $name/A $corner]}]
+    }
+    if {[llength $delays] == 0} { error "the axi_clk delay chain has no buffers to measure" }
+    expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}
+}
+
+proc axi_clk_gap {corner} {
+    crossing_registers
+    expr {[mean_latency clk $::crossing_clk $corner] - [mean_latency axi_clk $::crossing_axi $corner]}
+}
+
+proc plan_axi_clk_trim {corner} {
+    set gap [axi_clk_gap $corner]
+    set step [chain_step $corner]
+    set count [expr {max(0, int(round($gap / $step)))}]
+    puts [format "axi_clk at the crossing registers, %s: %.1f ps behind clk, %.1f ps a chain buffer, %d to add" $corner $gap $step $count]
+    return $count
+}
+
+proc add_axi_clk_buffers {count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm axi_clk]
+    set box [$port getBBox]
+    set place [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu - 3.0}]]
+    for {set k 0} {$k < $count} {incr k} {
+        set net [[$port getNet] getName]
+        insert_buffer -net $net -buffer_cell $::chain_cell -location $place \
+            -buffer_name axi_clk_delay -net_name axi_clk_delayed
+    }
+    # The port's net now ends at the first new buffer: its old wire goes
+    if {$count} {
+        set wire [[$port getNet] getWire]
+        if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
+}
