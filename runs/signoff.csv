@@ -1,0 +1,17 @@
+name,figure,value
+stitch_tile,bench_crossing_rate_permille,999
+stitch_tile,bench_segment_rate_permille,1000
+stitch_tile,bench_workload_end_ns,3715
+stitch_tile,bench_workload_start_ns,715
+stitch_tile,cell_area_um2,6374.33
+stitch_tile,core_area_um2,10904.9
+stitch_tile,die_area_um2,11362.6
+stitch_tile,excepted_endpoints,0
+stitch_tile,exceptions,2
+stitch_tile,hold_slack_ns,0.00484
+stitch_tile,period_ns,1
+stitch_tile,power_mw,17.7556
+stitch_tile,setup_slack_ns,0.034793
+stitch_tile,synth_cells,25823
+stitch_tile,timed_endpoints,44932
+stitch_tile,wire_length_um,242580
