@@ -8,7 +8,7 @@ TOP_FILELIST := rtl/top.f
 TOP_RTL := $(shell awk '/^-f /{while ((getline line < $$2) > 0) print line; next} {print}' $(TOP_FILELIST) 2>/dev/null | grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//')
 
 # The tile's abstract and timing views
-TOP_TILE_VIEWS ?= $(BUILD)/stitch_tile/views
+TOP_TILE_VIEWS ?= $(BUILD)/stitch_tile/final_views
 TOP_TILE_VIEW_FILES := $(TOP_TILE_VIEWS)/stitch_tile.lef $(TOP_TILE_VIEWS)/stitch_tile_SS.lib
 
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) TOP_SDC=$(TOP_SDC) TILE_VIEWS=$(TOP_TILE_VIEWS)

@@ -7,9 +7,9 @@ patience = 3
 # ports, so paths between them are timed, synchronous paths.
 related_clocks = [["axi_clk", "clk"]]
 
-# The placed tile's views serve the early checks; make passes the routed ones
+# The routed tile's views, which the top is built with; make passes the same folder
 [vars]
-tile_views = "build/stitch_tile/views"
+tile_views = "build/stitch_tile/final_views"
 
 [[mode]]
 name = "func"
