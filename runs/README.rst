@@ -16,6 +16,7 @@ tile   17:27  detailed placement        +76.2     0         --       --        -
 tile   18:52  detailed placement        +63.2     0         --       --        --   --          tile_stitch_depth.rst
 tile   18:50  routed, sign-off (2)      +25.9     0         +5.3     0         0    6,420       tile_signoff.rst
 tile   20:23  routed, sign-off          +34.8     0         +4.8     0         0    6,374       tile_signoff.rst
+tile   23:45  routed, sign-off PASS     +34.8     0         +4.8     0         0    6,374       tile_signoff.rst
 top    17:07  detailed placement (3)    -56       -34,000   --       --        --   --          top_response_select.rst
 top    17:30  detailed placement (3)    +71.2     0         +29.3    --        --   --          top_response_select.rst
 top    18:17  detailed placement        +64.8     0         +18.2    --        --   --          top_grid_estimate.rst

@@ -37,3 +37,39 @@ which the sign-off does not count.
 
 A second build from synthesis in another folder gave a byte-identical DEF
 and GDS.
+
+Full run of the committed configuration: SIGNOFF PASS
+-----------------------------------------------------
+
+The committed configuration (the top's bench with the tile where it
+stands, all twelve runs) went through two full runs on the same layout,
+on 2026-12-20. The first, with ``--record``, passed every check but
+``record``, which failed only because its pending row was still listed; it
+wrote the tile's figures into ``runs/signoff.csv``. The second, from 23:10
+to 23:45 with ten jobs, compared them and passed::
+
+    PASS  drc          3 of 3 items passed, 1502 s
+    PASS  gatesim      8 of 8 items passed, 1522 s
+    PASS  mutants      2 of 2 items passed, 1560 s
+    PASS  clocks       10 of 10 items passed, 1571 s
+    PASS  power        3 of 3 items passed, 1691 s
+    PASS  ir           2 of 2 items passed, 1856 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS stitch_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+======================================  ==================================
+figure (run of 23:45)                   value
+======================================  ==================================
+setup / hold slack                      +34.8 ps (SS) / +4.8 ps (FF)
+mutants caught, all / control           29 of 30 (96.7%) / 18 of 20 (90%)
+line / branch coverage                  528 of 528 / 191 of 191
+static drop, VDD / VSS                  0.382% / 0.400% (limit 0.6%)
+power, tile 0 in the peak workload, TT  17.76 mW (clock 2.72 mW)
+DRC                                     0 violations in the 36 of 120
+                                        windows that the deck drew;
+                                        19,449 markers in 11 rules that
+                                        stock blocks break, not judged
+======================================  ==================================
+
+The deck checks a sample of windows, so 84 of the tile's 120 windows were
+not checked by this run.
