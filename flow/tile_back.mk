@@ -22,7 +22,7 @@ define tile_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_REPORTS)/run_times.txt
 endef
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff
+.PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff tile-image-routed
 
 # Clock tree and repair
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/placed.def flow/tile_cts.tcl tools/cts_bounds.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
@@ -74,3 +74,9 @@ tile-final-views: $(TILE_FINAL_VIEWS)/stitch_tile.lef $(TILE_FINAL_VIEWS)/stitch
 # Full sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.def $(TILE_GDS)
 	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) -j $(TILE_BACK_THREADS)
+
+# Picture of the routed tile, supplies hidden, committed under runs/
+tile-image-routed: $(TILE_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/routed.png \
+	    openroad -no_init -exit flow/tile_image.tcl > $(TILE_BUILD)/logs/image_routed.log 2>&1
+	magick $(TILE_BUILD)/routed.png -colors 32 -strip runs/stitch_tile_routed.png

@@ -22,7 +22,7 @@ define top_back_stage
 endef
 
 .PHONY: top-cts top-route top-repair top-final top-gds top-signoff check-flat check-flat-bad \
-    check-ir-positions check-ir-positions-bad
+    check-ir-positions check-ir-positions-bad top-image-routed
 
 # Clock trees, the axi_clk delay chain and repair
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_detail.odb flow/top_cts.tcl flow/top_clock_balance.tcl tools/cts_bounds.tcl $(TOP_BACK_SETTINGS) \
@@ -129,3 +129,9 @@ check-ir-positions-bad: $(IR_INPUTS)
 	    cat $(TOP_BUILD)/ir_bad/report.txt; echo "drop check passed a tile drop of 2.5%"; exit 1; fi
 	@grep -E '^(IR|u_tile)' $(TOP_BUILD)/ir_bad/report.txt
 	@echo "drop check failed on the raised tile drop, as it must"
+
+# Picture of the routed top, grid left out, committed under runs/
+top-image-routed: $(TOP_BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png \
+	    openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1
+	magick $(TOP_BUILD)/routed.png -colors 32 -strip runs/stitch_top_routed.png
