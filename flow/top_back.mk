@@ -22,7 +22,7 @@ define top_back_stage
 endef
 
 .PHONY: top-cts top-route top-repair top-final top-gds top-signoff check-flat check-flat-bad \
-    check-ir-positions check-ir-positions-bad top-image-routed
+    check-ir-positions check-ir-positions-bad top-image-routed top-views
 
 # Clock trees, the axi_clk delay chain and repair
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_detail.odb flow/top_cts.tcl flow/top_clock_balance.tcl tools/cts_bounds.tcl $(TOP_BACK_SETTINGS) \
@@ -135,3 +135,17 @@ top-image-routed: $(TOP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png \
 	    openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1
 	magick $(TOP_BUILD)/routed.png -colors 32 -strip runs/stitch_top_routed.png
+
+# Hand-off views of the routed top, one corner a session: LEF abstract, Liberty at SS, TT and FF,
+# netlist, SPEF and the constraints as read. The GDS is $(TOP_GDS).
+TOP_VIEWS := $(TOP_BUILD)/views
+$(TOP_VIEWS)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+$(TOP_VIEWS)/stitch_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS)/views.sdc flow/top_views.tcl
+	@echo "top: views at $*"
+	@$(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) TOP_CORNER=$* TOP_LIBS='$(ASAP7_LIBS_$*)' \
+	    $(PNR_RUN) flow/top_views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
+$(TOP_VIEWS)/stitch_top.lef: $(TOP_VIEWS)/stitch_top_SS.lib
+top-views: $(TOP_VIEWS)/stitch_top.lef $(TOP_VIEWS)/stitch_top_TT.lib $(TOP_VIEWS)/stitch_top_FF.lib $(TOP_GDS)
