@@ -15,11 +15,17 @@ include tools/tools.mk
 -include flow/top_back.mk
 -include tests/checks.mk
 
-.PHONY: help signoff
+.PHONY: help signoff handoff
 help:
-	@echo "targets: test model tile-place top-detail checks signoff (see README.rst)"
+	@echo "targets: test model tile-place top-detail checks handoff signoff (see README.rst)"
 
 # Every level to GDS, its full sign-off run, then the project's own checks.
-# The tile runs first, because the top's levels check reads the tile's report.
-signoff: tile-signoff top-signoff checks checks-bad check-flat check-flat-bad \
-    check-ir-positions check-ir-positions-bad
+# The tile runs first, because the top's levels check reads the tile's report,
+# and the drop at each tile position reads both runs.
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks checks-bad check-flat check-flat-bad check-ir-positions check-ir-positions-bad
+
+# The hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
+handoff: tile-gds tile-final-views top-views
