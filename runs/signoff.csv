@@ -15,3 +15,23 @@ stitch_tile,setup_slack_ns,0.034793
 stitch_tile,synth_cells,25823
 stitch_tile,timed_endpoints,44932
 stitch_tile,wire_length_um,242580
+stitch_top,bench_cross_request_cycles,8
+stitch_top,bench_cross_return_cycles,6
+stitch_top,bench_crossing_rate_permille,999
+stitch_top,bench_neighbour_rate_permille,1000
+stitch_top,bench_segment_rate_permille,1000
+stitch_top,bench_workload_end_ns,3715
+stitch_top,bench_workload_start_ns,715
+stitch_top,cell_area_um2,5253.95
+stitch_top,core_area_um2,129658
+stitch_top,die_area_um2,129658
+stitch_top,excepted_endpoints,54
+stitch_top,exceptions,7
+stitch_top,hold_slack_ns,0.002321
+stitch_top,max_delays_ns,1
+stitch_top,period_ns,1
+stitch_top,power_mw,172.021
+stitch_top,setup_slack_ns,0.003443
+stitch_top,synth_cells,11745
+stitch_top,timed_endpoints,43613
+stitch_top,wire_length_um,1.03636e+06
