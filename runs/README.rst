@@ -21,10 +21,13 @@ top    17:07  detailed placement (3)    -56       -34,000   --       --        -
 top    17:30  detailed placement (3)    +71.2     0         +29.3    --        --   --          top_response_select.rst
 top    18:17  detailed placement        +64.8     0         +18.2    --        --   --          top_grid_estimate.rst
 top    21:20  routed, sign-off          -26.7     -117.9    met      107 (4)   0    96,828 (5)  top_signoff.rst
-top    23:05  routed, sign-off (2)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_clock_repair.rst
+top    23:05  routed, sign-off (6)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_clock_repair.rst
+top    01:10  routed, sign-off PASS     +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_signoff.rst
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ==============================
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
 layout, timing and decks only. (3) With stand-in tile views. (4) Edges over the 0.25-adjusted
 capacity, all with free tracks. (5) Tiles included. Times are of
-2026-12-20; the repository's history gives the commit of each state.
+2026-12-20, and 01:10 of 2026-12-21; the repository's history gives the
+commit of each state. (6) A scratch copy of the configuration, run on
+slack and clocks only.

@@ -64,3 +64,54 @@ flat timing (make check-flat)           setup -22.4 ps SS, hold
 
 The axi_clk tree is matched to clk at the crossing registers by a chain of
 35 buffers at its root.
+
+Full run on the repaired layout: SIGNOFF PASS
+---------------------------------------------
+
+After the clock repair (see the record of that name), the committed
+configuration went through a full run with ``--record`` from 00:18 to 01:10
+on 2026-12-21, with twelve jobs, after the tile's own passing run. An
+earlier full run of the same layout, from 23:45, was stopped at 00:18: its
+``ir`` check passed, but the drop's pending row was still listed, which
+fails the check. The row was taken off and the run started again::
+
+    PASS  slack        36 of 36 items passed, 290 s
+    PASS  gatesim      24 of 24 items passed, 565 s
+    PASS  power        4 of 4 items passed, 655 s
+    PASS  lvs          7 of 7 items passed, 1037 s
+    PASS  mutants      2 of 2 items passed, 1272 s
+    PASS  ir           2 of 2 items passed, 1280 s
+    PASS  clocks       16 of 16 items passed, 2345 s
+    PASS  drc          3 of 3 items passed, 2838 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS stitch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================================  ======================================
+figure (run of 01:10)                          value
+=============================================  ======================================
+setup slack, func, SS / TT / FF                +3.4 / +163.1 / +240.9 ps
+hold slack, func and shift, FF / TT / SS       +2.3 / +11.6 / +19.1 ps
+port skew, clk, worst corner (FF)              39.2 ps (limit 50), 0 of 181 over
+clock latency, skew (the run's figures)       653 ps, 70.5 ps
+clock slew at TT                               41.3 ps (limit 60)
+static drop, VDD / VSS                         1.051% / 1.092% (limit 1.8%)
+power, peak workload, TT                       172.0 mW: 142.0 mW in the eight
+                                               tiles (17.76 mW each, their own
+                                               run), 30.0 mW in the top's own cells
+mutants caught, all / control                  27 of 30 (90%) / 20 of 20
+line / branch coverage                         742 of 742 / 294 of 294
+DRC                                            0 violations in the 275 of 1,372
+                                               windows that the deck drew;
+                                               249,587 markers in 14 rules that
+                                               stock blocks break, not judged
+cells placed, all levels                       218,284
+=============================================  ======================================
+
+The deck checks a sample of windows, so 1,097 of the top's 1,372 windows
+were not checked by this run. The project's own checks passed on the same
+layout (``make checks checks-bad check-flat check-flat-bad
+check-ir-positions check-ir-positions-bad``, 01:15): flat timing +0.4 ps
+setup at SS and +5.0 ps hold at FF, and the drop at each tile position at
+1.25 times the peak-workload power at most 1.778% against 3%.
