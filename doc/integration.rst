@@ -122,13 +122,14 @@ README and runs/.
 view              contents
 ================  ============================================================
 GDS               the routed top with the eight tiles merged, and the tile
-LEF               abstracts of the top and of the tile
+LEF               abstracts of the top and of the tile (``make handoff``)
 Liberty           timing models of the top and the tile at SS, TT and FF
 netlist           the routed gate-level netlists of the top and the tile
 SPEF              parasitics of the routed top and tile at each corner
 SDC               the top's constraints for ``func`` and ``shift``
-grid note         the bump map, peak-workload power and the static drop at
-                  each tile position, from the routed top
+grid note         the document Grid note: the bump map, the grid, the
+                  peak-workload power and the static drop at each tile
+                  position, from the routed top
 ================  ============================================================
 
 Port budgets
