@@ -73,3 +73,13 @@ DRC                                     0 violations in the 36 of 120
 
 The deck checks a sample of windows, so 84 of the tile's 120 windows were
 not checked by this run.
+
+Surviving mutants of this run, not traced yet to a missing bench case or
+shown to be unobservable at the ports:
+
+* 22 (all modules): ``rtl/tile/stitch_tile.sv`` line 135, ``last_word[5]``
+  stuck at 1;
+* 93 (control): ``rtl/tile/stream_fifo.sv`` line 43, ``almost_full`` of the
+  response router's order queue stuck at 0;
+* 105 (control): ``rtl/tile/response_router.sv`` line 182, the reset value
+  of ``last_south`` stuck at 0.
