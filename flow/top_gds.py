@@ -78,5 +78,8 @@ orphans = sorted(
 if orphans:
     sys.exit(f"cells outside the top's tree: {' '.join(orphans)}")
 
-result.write(gds_file)
+# No time stamps, so the same DEF always streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 print(f"{gds_file}: {result.cells()} cells, top {top_name}")
