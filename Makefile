@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 BUILD ?= build
 THREADS ?= 8
+# Checks that a sign-off run makes side by side; its DRC windows take one core each
+SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 -include tb/tb.mk

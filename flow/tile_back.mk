@@ -73,7 +73,7 @@ tile-final-views: $(TILE_FINAL_VIEWS)/stitch_tile.lef $(TILE_FINAL_VIEWS)/stitch
 
 # Full sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.def $(TILE_GDS)
-	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) -j $(TILE_BACK_THREADS)
+	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # Picture of the routed tile, supplies hidden, committed under runs/
 tile-image-routed: $(TILE_BUILD)/final.def

@@ -71,7 +71,7 @@ top-gds: $(TOP_GDS)
 
 # Full sign-off of the routed top. Its levels check needs the tile's own full run first.
 top-signoff: $(TOP_BUILD)/final.def $(TOP_GDS)
-	signoff run signoff/stitch_top.toml -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_SIGNOFF) -j $(TOP_THREADS)
+	signoff run signoff/stitch_top.toml -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # Flat timing across the hierarchy at SS and FF, each corner in a session of its own, against the top's own run.
 # Its constraints are the top's, with the port budgets counted from the top's own registers.
