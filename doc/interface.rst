@@ -279,31 +279,31 @@ The widths below are for one core; the port is eight times as wide.
 
 West edge, per core:
 
-==================  ===  =====  ===============================================
-port                dir  width  meaning
-==================  ===  =====  ===============================================
-``fetch_valid``     in   1      descriptor offered
-``fetch_ready``     out  1      descriptor accepted when both are 1
-``fetch_x``         in   14     signed column of the block's first sample
-``fetch_y``         in   14     signed row of the block's first row
-``fetch_width``     in   7      samples per row, 1 to 72
-``fetch_height``    in   7      rows, 1 to 72
-``fetch_slot``      in   5      store slot of the reference picture
-``fetch_pic``       in   8      reference picture number
-``seg_valid``       out  1      segment offered
-``seg_ready``       in   1      segment taken when both are 1
-``seg_data``        out  320    32 samples
-``seg_row``         out  7      block row ``j``
-``seg_col``         out  2      segment ``k`` in the row
-``seg_last``        out  1      last segment of the block
-``store_req_valid`` out  1      store read
-``store_req_slot``  out  5      slot
-``store_req_row``   out  10     row offset from the stripe's first row
-``store_req_col``   out  8      word index in the row
-``store_rsp_data``  in   320    word, two cycles after its request
-``wm_pic``          in   8      picture being built by the core
-``wm_row``          in   13     first incomplete row of that picture
-==================  ===  =====  ===============================================
+===================  ===  =====  ===============================================
+port                 dir  width  meaning
+===================  ===  =====  ===============================================
+``fetch_valid``      in   1      descriptor offered
+``fetch_ready``      out  1      descriptor accepted when both are 1
+``fetch_x``          in   14     signed column of the block's first sample
+``fetch_y``          in   14     signed row of the block's first row
+``fetch_width``      in   7      samples per row, 1 to 72
+``fetch_height``     in   7      rows, 1 to 72
+``fetch_slot``       in   5      store slot of the reference picture
+``fetch_pic``        in   8      reference picture number
+``seg_valid``        out  1      segment offered
+``seg_ready``        in   1      segment taken when both are 1
+``seg_data``         out  320    32 samples
+``seg_row``          out  7      block row ``j``
+``seg_col``          out  2      segment ``k`` in the row
+``seg_last``         out  1      last segment of the block
+``store_req_valid``  out  1      store read
+``store_req_slot``   out  5      slot
+``store_req_row``    out  10     row offset from the stripe's first row
+``store_req_col``    out  8      word index in the row
+``store_rsp_data``   in   320    word, two cycles after its request
+``wm_pic``           in   8      picture being built by the core
+``wm_row``           in   13     first incomplete row of that picture
+===================  ===  =====  ===============================================
 
 North edge: the AXI4-Lite slave, ``axi_clk`` and ``axi_rst_n``.
 

@@ -94,7 +94,7 @@ figure (run of 01:10)                          value
 setup slack, func, SS / TT / FF                +3.4 / +163.1 / +240.9 ps
 hold slack, func and shift, FF / TT / SS       +2.3 / +11.6 / +19.1 ps
 port skew, clk, worst corner (FF)              39.2 ps (limit 50), 0 of 181 over
-clock latency, skew (the run's figures)       653 ps, 70.5 ps
+clock latency, skew (the run's figures)        653 ps, 70.5 ps
 clock slew at TT                               41.3 ps (limit 60)
 static drop, VDD / VSS                         1.051% / 1.092% (limit 1.8%)
 power, peak workload, TT                       172.0 mW: 142.0 mW in the eight
