@@ -48,9 +48,11 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
+      "+test=share",
       "+test=backtoback",
       "+test=watermark",
-      "+test=registers"
+      "+test=registers",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "seconds": 10

@@ -411,3 +411,11 @@ taken in the same cycle, and a credit input may load the tile's output
 register in the cycle in which it arrives. The loop is three cycles, so
 three credits sustain one transfer a cycle and two give two transfers in
 three cycles.
+
+A serving tile sends the words for both neighbours through one response
+output register. When words for both neighbours are waiting and each
+neighbour has a response credit, the register takes a word for each
+neighbour in turn. For example, two neighbours that read one store
+together while its own core is idle each receive a word every second
+cycle, and this holds again from the first cycle in which a neighbour that
+had stalled returns a credit.

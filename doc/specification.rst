@@ -636,8 +636,16 @@ bench run           covers
                     of 1 to 71 rows, widths 1, 32, unaligned 64 and 72, with
                     ``cross_request_cycles`` and ``cross_return_cycles``
 ``neighbour``       blocks wholly in a neighbour's stripe at full rate
+``share``           tiles 2 and 4 reading store 3 while core 3 is idle,
+                    with ``seg_ready`` of tile 2 at 0 for 60 cycles, and
+                    the longest gap between segments at each reader
 ``backtoback``      back-to-back 23 x 23 and 72 x 72 crossing blocks, with
-                    the measured rate printed
+                    the measured rate printed, a direction switch behind
+                    a stalled segment port, and one-row blocks held behind
+                    stalls: local, local and unaligned, in the neighbour's
+                    stripe, crossing, and two mixes that fill the order
+                    queue, the second with every odd block unaligned so
+                    that each record differs from the one before
 random traffic      all tiles, three picture geometries, unaligned blocks,
                     sizes 1 to 72, ``seg_ready`` stalls, direction switches,
                     size errors
@@ -667,7 +675,24 @@ figure                      meaning                                  target
 ``cross_return_cycles``     most cycles from a store word at the     at most 10
                             server's pins to its segment at the
                             requesting core
+``share_gap_north_cycles``  ``share`` run, longest gap between       at most 2
+                            segments at tile 2 (north reader)
+``share_gap_south_cycles``  the same at tile 4 (south reader)        at most 2
 ==========================  =======================================  ==============
+
+The bound of the ``share`` run follows from Interface. With core 3 idle the
+store grants alternate between the two readers, and the response output
+register takes a word for each in turn, so each reader gets a word every
+second cycle. A row of an aligned block 64 wide needs one word per segment,
+so a segment must follow the one before within two cycles. Interface
+promises this again from the first cycle in which tile 2 returns a credit
+after its stall, and only while both readers hold a credit. That cycle is
+not seen at the ports, so we start measuring three credit loops (nine
+cycles) after tile 2 takes its first segment again: one loop for the
+credit to leave, one for the word it calls, and one for the credits of
+tile 4, which had the output register to itself during the stall, to come
+back in step. Measuring ends when either reader has delivered its last
+segment.
 
 The stitching protocol (credits, the direction rule, the watermark hold and
 in-order delivery) is model-checked in Murphi with ``make model``, outside

@@ -1349,6 +1349,88 @@ module stitch_tb;
     final_register_check();
   endtask
 
+  function automatic bit has_work(int tile);
+    return offer_q[tile].size() != 0 || expect_q[tile].size() != 0;
+  endfunction
+
+  // Tiles 2 and 4 read store 3 together while core 3 is idle, and tile 2 stalls once
+  task automatic run_share();
+    localparam int SERVER = 3;
+    localparam int STALL_CYCLES = 60;
+    localparam int GAP_LIMIT = 2;
+    localparam int CREDIT_LOOP = 3;
+    int readers[2] = '{SERVER - 1, SERVER + 1};
+    string sides[2] = '{"north", "south"};
+    int gap_max[2];
+    int gap_end[2];
+    int counted[2];
+    int stalled_count;
+    int first_after;
+    int measure_from;
+
+    bring_up(geometry_8k());
+    set_traffic(100, 0);
+    for (int b = 0; b < 8; b++)
+      foreach (readers[n])
+        offer_q[readers[n]].push_back(make_offer(readers[n], 32 * rng.range(0, geo.words() - 2),
+                                                 rng.range(geo.stripe_first[SERVER], geo.stripe_end(SERVER) - 72),
+                                                 64, 72, rng.range(0, 7)));
+
+    // north reader stalls
+    wait_cycles(150);
+    ready_percent[readers[0]] = 0;
+    wait_cycles(2);
+    stalled_count = segments_seen[readers[0]];
+    wait_cycles(STALL_CYCLES);
+    if (segments_seen[readers[0]] != stalled_count)
+      fail($sformatf("tile %0d took segments with seg_ready at 0", readers[0]));
+    if (!seg_valid[readers[0]] || !has_work(readers[1]))
+      fail($sformatf("share: tile %0d has no segment waiting or tile %0d has finished at the end of the stall",
+                     readers[0], readers[1]));
+    ready_percent[readers[0]] = 100;
+
+    // Turns alternate from the first credit that tile 2 returns after the stall, and only while
+    // both readers hold a credit. We skip three credit loops after its first segment: one for that
+    // credit to leave, one for the word it calls back, and one for tile 4, whose credits came back
+    // in its own rhythm while it had the output register alone.
+    while (segments_seen[readers[0]] == stalled_count && has_work(readers[0]))
+      wait_cycles(1);
+    first_after = cycle;
+    wait_cycles(3 * CREDIT_LOOP);
+    measure_from = cycle;
+
+    // longest gap while both readers have blocks outstanding
+    foreach (readers[n]) begin
+      gap_max[n] = 0;
+      gap_end[n] = 0;
+      counted[n] = segments_seen[readers[n]];
+    end
+    while (has_work(readers[0]) && has_work(readers[1]) && cycle - measure_from < 4000) begin
+      wait_cycles(1);
+      foreach (readers[n])
+        if (cycle - last_segment_cycle[readers[n]] > gap_max[n]) begin
+          gap_max[n] = cycle - last_segment_cycle[readers[n]];
+          gap_end[n] = cycle;
+        end
+    end
+    foreach (readers[n])
+      counted[n] = segments_seen[readers[n]] - counted[n];
+    $display("share: stall ended at cycle %0d, gaps measured in cycles %0d to %0d, %0d and %0d segments",
+             first_after, measure_from, cycle, counted[0], counted[1]);
+
+    foreach (readers[n]) begin
+      $display("FIGURE share_gap_%s_cycles %0d", sides[n], gap_max[n]);
+      if (gap_max[n] > GAP_LIMIT)
+        fail($sformatf("tile %0d: %0d cycles without a segment up to cycle %0d while tiles %0d and %0d share store %0d (limit %0d)",
+                       readers[n], gap_max[n], gap_end[n], readers[0], readers[1], SERVER, GAP_LIMIT));
+      else if (counted[n] < 100)
+        fail($sformatf("share: tile %0d delivered %0d segments while both readers were busy, too few to judge",
+                       readers[n], counted[n]));
+    end
+    drain(6000);
+    final_register_check();
+  endtask
+
   // Back-to-back crossing blocks, changing direction every four blocks
   task automatic run_backtoback();
     int tiles[2] = '{1, 4};
@@ -1401,13 +1483,14 @@ module stitch_tb;
     ready_percent[1] = 100;
     ready_percent[4] = 30;
     drain(3000);
-    for (int kind = 0; kind < 5; kind++)
+    for (int kind = 0; kind < 6; kind++)
       stall_small_blocks(kind, 36);
     final_register_check();
   endtask
 
   // One-row blocks for the stalls below: 0 local, 1 local and unaligned, 2 in the neighbour's
-  // stripe, 3 crossing, 4 in the neighbour's stripe except blocks 3 to 9, which are local.
+  // stripe, 3 crossing, 4 in the neighbour's stripe except blocks 3 to 9, which are local, and
+  // 5 as 4 with every odd block unaligned.
   function automatic offer_t small_offer(int tile, int n, int kind);
     int first;
     int x;
@@ -1420,14 +1503,18 @@ module stitch_tb;
       1: return make_offer(tile, x + 7 + n % 20, first + 3 + n, 1 + n % 24, 1, 1 + n % 3);
       2: return make_offer(tile, x, y_neighbour, 32, 1, 1 + n % 3);
       3: return make_offer(tile, x, tile == 0 ? geo.stripe_end(0) - 1 : first - 1, 32, 2, 1 + n % 3);
-      default: return make_offer(tile, x, n >= 3 && n <= 9 ? first + 20 + n : y_neighbour, 32, 1, 1 + n % 3);
+      4: return make_offer(tile, x, n >= 3 && n <= 9 ? first + 20 + n : y_neighbour, 32, 1, 1 + n % 3);
+      default: return make_offer(tile, n % 2 ? x + 7 : x, n >= 3 && n <= 9 ? first + 20 + n : y_neighbour,
+                                 n % 2 ? 25 : 32, 1, 1 + n % 3);
     endcase
   endfunction
 
   // Small blocks queued behind a long segment stall, until no tile takes another descriptor.
   // Neighbour blocks fill the block order queue to its last entry. With kind 4 its records
   // differ along the queue, so one that moves wrongly as the queue drains shows as a segment
-  // out of order.
+  // out of order. Kind 5 fills the queue in the same way, and every record differs from the
+  // one before it, so a queue that takes a block past its last entry loses a record and shows
+  // a wrong segment.
   task automatic stall_small_blocks(input int kind, input int count);
     int accepted[CORES];
     int quiet;
@@ -2440,6 +2527,7 @@ module stitch_tb;
       "workload": run_workload();
       "latency": run_latency();
       "neighbour": run_neighbour();
+      "share": run_share();
       "backtoback": run_backtoback();
       "random": run_random(seed % 3 == 1 ? geometry_8k() : (seed % 3 == 2 ? geometry_uneven() : geometry_wide()),
                            seed % 3 == 0 ? 25 : 30, seed % 3 == 0 ? 30 : 60);

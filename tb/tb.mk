@@ -13,7 +13,7 @@ TB_FLAGS := --binary --timing --timescale 1ns/1ps -j $(TB_JOBS) -Wno-fatal -Wno-
 	--top-module $(TB_TOP) -o $(TB_TOP)
 
 # One entry per run, commas between its plusargs
-TB_RUNS := test=workload test=latency test=neighbour test=backtoback \
+TB_RUNS := test=workload test=latency test=neighbour test=share test=backtoback \
 	test=random,seed=1 test=random,seed=2 test=random,seed=3 test=edges test=watermark \
 	test=corereset test=axireset test=registers
 
