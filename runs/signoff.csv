@@ -1,6 +1,8 @@
 name,figure,value
 stitch_tile,bench_crossing_rate_permille,999
 stitch_tile,bench_segment_rate_permille,1000
+stitch_tile,bench_share_gap_north_cycles,2
+stitch_tile,bench_share_gap_south_cycles,2
 stitch_tile,bench_workload_end_ns,3715
 stitch_tile,bench_workload_start_ns,715
 stitch_tile,cell_area_um2,6374.33
