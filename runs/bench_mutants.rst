@@ -36,3 +36,49 @@ lies below stripe 1, which the stripe rules exclude.
 
 Runs of ``signoff run signoff/stitch_top.toml --only
 lock,design,bench,coverage,mutants``. Coverage passed in all three.
+
+Tile survivors
+--------------
+
+The tile's own mutant check runs the tile's bench list (a subset of the
+top's runs, tested through the top). Its passing run of 2026-12-20 23:45
+left three survivors, and each was traced to a case that the list never
+made.
+
+* 22, ``last_word[5]`` stuck at 1 (``rtl/tile/stitch_tile.sv`` line 135).
+  At a width of 7680 the last word index is 239, whose bit 5 is already 1.
+  Only the 992-wide geometry (last word 30) shows it, in the runs
+  ``random`` seed 2 and ``corereset``, which were not in the tile's list.
+  Random seed 2 was added because it sends blocks past the right edge on
+  purpose. It fails with "store 1: read of slot 7 row 60 word 32 belongs to
+  no outstanding block".
+* 93, the order queue's ``almost_full`` stuck at 0
+  (``rtl/tile/stream_fifo.sv`` line 43). ``backtoback`` did fill the
+  queue, and the mutant took 23 records into 16 entries, but every block
+  past the ninth was the same aligned neighbour block, so a lost record was
+  replaced by an equal one. A sixth stall kind makes every odd block
+  unaligned, so each record differs from the one before. The design then
+  stops at 15 entries and the mutant reaches 19 and fails with "tile 1:
+  segment row 0 col 0 sample 0 is 1d7, expected 109 (owner 0)".
+* 105, ``last_south`` stuck at 0 (``rtl/tile/response_router.sv`` line
+  182), so south-bound words always go first at a serving tile's response
+  output. No word is lost or reordered, only delayed, and the
+  specification did not say how the output chooses. Interface, Links
+  between tiles, now says that it takes a word for each neighbour in turn,
+  and the new ``share`` run checks it at the ports. Tiles 2 and 4 read
+  store 3 while core 3 is idle and tile 2 stalls for 60 cycles. Each reader
+  must then get a segment at least every second cycle. The design gives 2
+  and 2 cycles. The mutant starves tile 2 for 1029 cycles and fails.
+
+=============================================  ===========  ===========
+tile run (``--only bench,mutants``)            all draw     control
+=============================================  ===========  ===========
+2026-12-20 23:45, full run, four runs listed   29 of 30     18 of 20
+random seed 2 and stall kind 5 added           30 of 30     19 of 20
+``share`` added                                30 of 30     20 of 20
+=============================================  ===========  ===========
+
+With the changed bench the top's check still catches 27 of 30 and 20 of
+20, with the same three survivors. The top's list stays at twelve runs,
+the most that the sign-off takes, so ``share`` runs in the tile's list and
+in ``make test`` only.

@@ -74,8 +74,9 @@ DRC                                     0 violations in the 36 of 120
 The deck checks a sample of windows, so 84 of the tile's 120 windows were
 not checked by this run.
 
-Surviving mutants of this run, not traced yet to a missing bench case or
-shown to be unobservable at the ports:
+Surviving mutants of this run, since traced to cases that the tile's bench
+list never made and caught by the runs added at commit ``6d36876`` (see
+the record Bench strength, section Tile survivors):
 
 * 22 (all modules): ``rtl/tile/stitch_tile.sv`` line 135, ``last_word[5]``
   stuck at 1;
