@@ -21,13 +21,15 @@ include tools/tools.mk
 help:
 	@echo "targets: test model tile-place top-detail checks handoff signoff (see README.rst)"
 
-# Every level to GDS, its full sign-off run, then the project's own checks.
+# Every level to GDS, its full sign-off run, the project's own checks, then the hand-off views.
 # The tile runs first, because the top's levels check reads the tile's report,
 # and the drop at each tile position reads both runs.
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) checks checks-bad check-flat check-flat-bad check-ir-positions check-ir-positions-bad
+	$(MAKE) tile-check-floorplan tile-check-floorplan-bad top-check-floorplan top-check-floorplan-bad
+	$(MAKE) handoff
 
 # The hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 handoff: tile-gds tile-final-views top-views
