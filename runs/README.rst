@@ -23,11 +23,15 @@ top    18:17  detailed placement        +64.8     0         +18.2    --        -
 top    21:20  routed, sign-off          -26.7     -117.9    met      107 (4)   0    96,828 (5)  top_signoff.rst
 top    23:05  routed, sign-off (6)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_clock_repair.rst
 top    01:10  routed, sign-off PASS     +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_signoff.rst
+tile   02:35  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       make_signoff.rst
+top    03:46  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  make_signoff.rst
+tile   04:29  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       make_signoff.rst
+top    05:44  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  make_signoff.rst
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ==============================
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
 layout, timing and decks only. (3) With stand-in tile views. (4) Edges over the 0.25-adjusted
 capacity, all with free tracks. (5) Tiles included. Times are of
-2026-12-20, and 01:10 of 2026-12-21; the repository's history gives the
+2026-12-20, and from 01:10 on of 2026-12-21; the repository's history gives the
 commit of each state. (6) A scratch copy of the configuration, run on
 slack and clocks only.
