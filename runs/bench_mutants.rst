@@ -82,3 +82,39 @@ With the changed bench the top's check still catches 27 of 30 and 20 of
 20, with the same three survivors. The top's list stays at twelve runs,
 the most that the sign-off takes, so ``share`` runs in the tile's list and
 in ``make test`` only.
+
+Another draw
+------------
+
+The mutant check draws its mutants with a fixed seed. On 2026-12-21 we ran
+``--only bench,mutants --seed 2`` at both levels, on the bench of commit
+``ce12e9a``, to see how the bench holds against a different draw. Both
+levels passed their bars, but the draw left survivors that the default
+draw does not reach. They are open, and each needs a better test.
+
+=====  =========  =======  ================================================================
+level  draw       number   mutant
+=====  =========  =======  ================================================================
+tile   all        3        ``fetch_splitter.sv`` line 325, ``cut_last_row[8]`` stuck at 0
+tile   all        12       ``fetch_splitter.sv`` line 240, ``north`` inverted in the
+                           logic of ``nb_first_below``
+tile   all        30       ``stream_fifo.sv`` line 88, ``write_en[15]`` of the order
+                           queue inverted
+tile   control    100      ``response_router.sv`` line 330, ``!tag_empty`` stuck at 0 in
+                           ``busy``
+top    all        14       ``watermark_regs.sv`` line 22, bit 2 of the reset value of a
+                           picture number inverted
+top    control    96       ``register_file.sv`` line 70, ``ack`` inverted in ``serve``
+top    control    99       ``response_router.sv`` line 177 (tile 0), ``!load_s`` stuck
+                           at 1 in ``load_n``
+top    control    104      ``stream_fifo.sv`` line 121 (tile 5), order queue
+                           ``write_en[15]`` inverted
+top    control    105      ``response_router.sv`` line 163 (tile 7), ``!nq_s_empty``
+                           inverted in the south queue's pop
+=====  =========  =======  ================================================================
+
+The tile caught 27 of 30 and 19 of 20 in this draw, and the top 29 of 30
+and 16 of 20. None of them has been traced yet. Some look like cases that
+the top's list cannot reach, because ``share`` and the sixth stall kind
+run only on the tiles that those runs use (tiles 2 to 4, and tiles 1 and
+4), while the top's draw mutates any tile.
