@@ -25,3 +25,8 @@ ir_drop_pct = 0.6              # tile share of 3% at 1.25 times peak power: 2.4%
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 97.416 x 116.640 um, sized for 54% utilisation
+[[goal]]
+figure = "die_area_um2"
+max = 11363
