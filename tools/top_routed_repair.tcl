@@ -5,20 +5,13 @@ proc routed_route_args {} {
     list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
 }
 
-# Evens out the routed clock trees, held to the tree's skew bound
-proc repair_routed_clocks {} {
-    repair_clock_tree -max_skew $::cts_max_skew \
-        -route_args [routed_route_args] \
-        -extract_args [list -ext_model_file $::extraction_rules] \
-        -more_rounds
-}
-
 # Setup, then hold, on extracted parasitics
 proc repair_routed_paths {} {
     repair_routed_timing \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -setup_margin $::setup_margin \
         -hold_margin $::hold_margin \
+        -hold_args {-hold_missed_only} \
         -route_args [routed_route_args] \
         -more_rounds
 }
