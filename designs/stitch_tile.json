@@ -51,6 +51,7 @@
       "+test=share",
       "+test=backtoback",
       "+test=watermark",
+      "+test=edges",
       "+test=registers",
       "+test=random +seed=2"
     ],

@@ -643,18 +643,23 @@ bench run           covers
                     the measured rate printed, a direction switch behind
                     a stalled segment port, and one-row blocks held behind
                     stalls: local, local and unaligned, in the neighbour's
-                    stripe, crossing, and two mixes that fill the order
+                    stripe, crossing, and three mixes that fill the order
                     queue, the second with every odd block unaligned so
-                    that each record differs from the one before
+                    that each record differs from the one before, the
+                    third with aligned blocks from the own and the
+                    neighbour's stripe by turns, so that the queue fills
+                    to its last entry
 random traffic      all tiles, three picture geometries, unaligned blocks,
                     sizes 1 to 72, ``seg_ready`` stalls, direction switches,
                     size errors
 picture edges       blocks partly and wholly outside each picture edge, at
-                    tiles 0 and 7, and at stripe boundaries
+                    tiles 0 and 7, and at stripe boundaries, and at the
+                    bottom edge of a second picture height (2400 rows)
 watermarks          a core stalled mid-picture, a requester one picture
                     ahead, completed older pictures, long-term references
 core reset          ``rst_n`` alone in mid-traffic, a fetch in the first
-                    cycle after it ends, AXI access during it
+                    cycle after it ends, AXI access during it, reads of a
+                    register at each cycle around its end
 AXI reset           ``axi_rst_n`` alone in mid-traffic, an access in the
                     first cycle after it ends
 registers           all registers, byte strobes, DECERR, SLVERR, write and

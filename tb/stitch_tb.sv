@@ -1483,14 +1483,15 @@ module stitch_tb;
     ready_percent[1] = 100;
     ready_percent[4] = 30;
     drain(3000);
-    for (int kind = 0; kind < 6; kind++)
+    for (int kind = 0; kind < 7; kind++)
       stall_small_blocks(kind, 36);
     final_register_check();
   endtask
 
   // One-row blocks for the stalls below: 0 local, 1 local and unaligned, 2 in the neighbour's
-  // stripe, 3 crossing, 4 in the neighbour's stripe except blocks 3 to 9, which are local, and
-  // 5 as 4 with every odd block unaligned.
+  // stripe, 3 crossing, 4 in the neighbour's stripe except blocks 3 to 9, which are local,
+  // 5 as 4 with every odd block unaligned, and 6 aligned, in the own and the neighbour's
+  // stripe by turns.
   function automatic offer_t small_offer(int tile, int n, int kind);
     int first;
     int x;
@@ -1504,6 +1505,7 @@ module stitch_tb;
       2: return make_offer(tile, x, y_neighbour, 32, 1, 1 + n % 3);
       3: return make_offer(tile, x, tile == 0 ? geo.stripe_end(0) - 1 : first - 1, 32, 2, 1 + n % 3);
       4: return make_offer(tile, x, n >= 3 && n <= 9 ? first + 20 + n : y_neighbour, 32, 1, 1 + n % 3);
+      6: return make_offer(tile, x, n % 2 ? first + 20 + n : y_neighbour, 32, 1, 1 + n % 3);
       default: return make_offer(tile, n % 2 ? x + 7 : x, n >= 3 && n <= 9 ? first + 20 + n : y_neighbour,
                                  n % 2 ? 25 : 32, 1, 1 + n % 3);
     endcase
@@ -1514,7 +1516,10 @@ module stitch_tb;
   // differ along the queue, so one that moves wrongly as the queue drains shows as a segment
   // out of order. Kind 5 fills the queue in the same way, and every record differs from the
   // one before it, so a queue that takes a block past its last entry loses a record and shows
-  // a wrong segment.
+  // a wrong segment. Kind 6 needs one read a block, so a tile takes a block every cycle up to
+  // the moment its queue fills, and the last entry is used. Each record differs from the next
+  // one, so a last entry that holds the record of the block still waiting shows as a segment
+  // out of order.
   task automatic stall_small_blocks(input int kind, input int count);
     int accepted[CORES];
     int quiet;
@@ -1609,7 +1614,38 @@ module stitch_tb;
     randomise_traffic_settings(60);
     random_traffic(12, 3, 60);
     drain(6000);
+    bottom_edge_tall();
     final_register_check();
+  endtask
+
+  // A picture whose last row has bit 8 set, with a stripe 7 that holds row PIC_HEIGHT - 257,
+  // so that a last row taken with one bit wrong falls inside the stripe
+  function automatic geometry geometry_tall_last();
+    return make_geometry(2048, 2400, 0, 290, 580, 870, 1160, 1450, 1740, 1990);
+  endfunction
+
+  // Blocks at the bottom edge of a second picture height: tile 7 across its stripe and past
+  // the edge, tile 6 past the edge in its south neighbour's stripe
+  task automatic bottom_edge_tall();
+    geometry g;
+    int last;
+    g = geometry_tall_last();
+    last = g.pic_height - 1;
+    set_traffic(100, 0);
+    set_enable(0);
+    program_geometry(g);
+    pictures_at_rest(latest_picture() + 1);
+    set_enable(1);
+
+    for (int n = 0; n < 6; n++) begin
+      int height;
+      height = 6 + 13 * n;
+      offer_q[7].push_back(make_offer(7, 32 * (2 + 4 * n) + n % 3, last - 256 - height / 2, 40, height, n % 8));
+      offer_q[7].push_back(make_offer(7, 32 * (3 + 4 * n), last - height / 3, 64, height, n % 8));
+      offer_q[6].push_back(make_offer(6, 32 * (1 + 4 * n) + 9, last - height / 2, 33, height, n % 8));
+      offer_q[6].push_back(make_offer(6, 32 * (2 + 4 * n), g.pic_height + 3 * n, 32, height, n % 8));
+    end
+    drain(4000);
   endtask
 
   // Outstanding reads of one requester at one store, below or from a row offset
@@ -1969,6 +2005,44 @@ module stitch_tb;
     reg_check(ADDR_STRIPE_FIRST + 12'h8);
   endtask
 
+  // A read of a core-domain register that meets the end of a core reset is answered SLVERR,
+  // or OKAY with the register's value. The pin rises one clk cycle later on each pass, so that
+  // one read reaches the core domain in its first cycles out of reset. The read before each
+  // reset asks for another value, so that an answer left over from it shows.
+  task automatic reads_at_release();
+    int answered[2];
+    logic [33:0] beat;
+    answered = '{0, 0};
+    rready_percent = 100;
+    for (int delay = 0; delay < 12; delay++) begin
+      reg_expect(ADDR_STRIPE_FIRST + 12'h4, shadow_stripe[1], 32'hFFFF_FFFF);
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 0;
+      wait_cycles(6);
+      @(posedge axi_clk);
+      #(period_ns * 0.5);
+      ar_q.push_back(ADDR_PIC_SIZE);
+      repeat (delay) @(posedge clk);
+      #(period_ns * 0.6);
+      rst_n = 1;
+      axi_wait_response(0);
+      beat = r_q.pop_front();
+      if (beat[33:32] === SLVERR)
+        answered[1]++;
+      else if (beat === {OKAY, shadow_pic_size})
+        answered[0]++;
+      else
+        fail($sformatf("read of PIC_SIZE at the end of a core reset (pin up %0d cycles after the read) gave %08h (%0d)",
+                       delay, beat[31:0], beat[33:32]));
+      wait_cycles(6);
+    end
+    $display("reads of PIC_SIZE at the end of a core reset: %0d OKAY, %0d SLVERR", answered[0], answered[1]);
+    if (answered[0] == 0 || answered[1] == 0)
+      fail("the reads did not span the end of the core reset");
+    rready_percent = 70;
+  endtask
+
   task automatic run_core_reset();
     logic [3*CORES-1:0] snapshot;
     logic [1:0] resp;
@@ -2050,6 +2124,7 @@ module stitch_tb;
     random_traffic(15, 4, 5);
     drain(6000);
     test_mode_resets();
+    reads_at_release();
     start_pictures();
     randomise_traffic_settings(70);
     random_traffic(10, 4, 5);
