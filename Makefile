@@ -7,6 +7,11 @@ BUILD ?= build
 THREADS ?= 8
 # Checks that a sign-off run makes side by side; its DRC windows take one core each
 SIGNOFF_JOBS ?= 8
+# RELEASE=1 holds every sign-off run to the release bars, with nothing open.
+# RECORD=1 renews runs/signoff.csv from the run, after a change that moves its figures.
+RELEASE ?=
+RECORD ?=
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(RELEASE),--release) $(if $(RECORD),--record)
 
 include tools/tools.mk
 -include tb/tb.mk

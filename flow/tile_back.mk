@@ -25,7 +25,7 @@ endef
 .PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff tile-image-routed
 
 # Clock tree and repair
-$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/placed.def flow/tile_cts.tcl tools/cts_bounds.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/placed.def flow/tile_cts.tcl flow/scan_order.tcl tools/cts_bounds.tcl tools/hold_repair.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
 	$(content_stamp)
 $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
 	$(call tile_back_stage,cts)
@@ -33,7 +33,7 @@ $(TILE_BUILD)/cts.odb: $(TILE_BUILD)/cts.stamp
 tile-cts: $(TILE_BUILD)/cts.odb
 
 # Global and detailed route
-$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.odb flow/tile_route.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.odb flow/tile_route.tcl tools/hold_repair.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
 	$(content_stamp)
 $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.stamp
 	$(call tile_back_stage,route)
@@ -73,7 +73,7 @@ tile-final-views: $(TILE_FINAL_VIEWS)/stitch_tile.lef $(TILE_FINAL_VIEWS)/stitch
 
 # Full sign-off of the routed tile
 tile-signoff: $(TILE_BUILD)/final.def $(TILE_GDS)
-	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Picture of the routed tile, supplies hidden, committed under runs/
 tile-image-routed: $(TILE_BUILD)/final.def

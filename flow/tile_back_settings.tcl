@@ -4,8 +4,13 @@
 set cts_max_skew 40
 set cts_max_slew 60
 
-# Hold repair aims this far past zero at every corner (ps)
-set hold_margin 5
+# Hold repair aims this far past zero at every corner (ps). It mends only the paths that miss
+# the margin, and detailed routing then takes up to 5 ps of it.
+set hold_margin 10
+
+# Hold repair may use the kit's delay cells, which the flow otherwise keeps out with the other
+# small cells. One of them takes the place of two or three buffers on a short path.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 set global_route_adjustment 0.25

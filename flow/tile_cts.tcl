@@ -24,11 +24,18 @@ estimate_parasitics -placement
 # Clock-pin slew is held to 60 ps at the typical corner. 60 ps at the slow corner leaves room
 # for that, and the skew bound keeps the tree from spending skew on data paths.
 source tools/cts_bounds.tcl
+source tools/hold_repair.tcl
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
     {*}[cts_bounds $cts_max_skew $cts_max_slew]
 set_propagated_clock [all_clocks]
+
+# Scan chains in leaf order
+source flow/scan_order.tcl
+set scan_pairs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
+order_scan_chains $scan_pairs
 
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -44,7 +51,9 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 # Setup, then hold with a small margin at both corners
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_hold $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

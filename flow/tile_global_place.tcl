@@ -17,7 +17,9 @@ check_setup -verbose > $reports/check_setup.txt
 if {[file size $reports/check_setup.txt] > 0} { error "constraint gaps, see $reports/check_setup.txt" }
 
 # Placement
-global_placement -timing_driven -density [expr {$utilisation + 0.1}]
+# The target density sits just above the tile's utilisation, so that cells spread over the
+# whole core. At 0.64 the middle was packed and the corners left empty.
+global_placement -timing_driven -density [expr {$utilisation + 0.02}]
 
 # Electrical repair
 estimate_parasitics -placement

@@ -14,6 +14,7 @@ read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(TILE_DONT_USE)
+source tools/hold_repair.tcl
 
 # Signals on M2 to M6 and the tree on M4 to M6. M1 is left to the cells' pins and rails.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -31,7 +32,9 @@ report_tns -digits 1 >> $reports/groute_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_hold $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

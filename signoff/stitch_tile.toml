@@ -39,15 +39,17 @@ name = ["store_req_*"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.50]
 
+# East inputs come from the top's registers beside the tile, whose shortest clock-to-output
+# at FF, less the tile's alignment with them, gives the minimum.
 [[timing.port]]
 name = ["wm_*", "cfg_*", "rst_n"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.30]
+input_ns = [0.025, 0.30]
 
 [[timing.port]]
 name = ["xreq_*", "xrsp_*", "xcredit_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.25]
+input_ns = [0.025, 0.25]
 output_ns = [0.0, 0.30]
 
 [[timing.port]]

@@ -5,10 +5,12 @@ include tools/checks_tools.mk
 CHECKS_BUILD := $(BUILD)/checks
 
 # Flow outputs under check
-CHECK_TILE_PLACED ?= $(BUILD)/stitch_tile/placed.def
-CHECK_TILE_NETLIST ?= $(BUILD)/stitch_tile/placed.v
-CHECK_TILE_SCAN_LOG ?= $(BUILD)/stitch_tile/logs/scan_stitch.log
-CHECK_TOP_DB ?= $(BUILD)/stitch_top/5_detail.odb
+# The chains are put in clock-leaf order once the tree is built, so the checks read the final
+# netlists, and the tile's chain lengths from its clock-tree stage.
+CHECK_TILE_PLACED ?= $(BUILD)/stitch_tile/final.def
+CHECK_TILE_NETLIST ?= $(BUILD)/stitch_tile/final.v
+CHECK_TILE_SCAN_LOG ?= $(BUILD)/stitch_tile/logs/cts.log
+CHECK_TOP_DB ?= $(BUILD)/stitch_top/final.odb
 CHECK_TOP_SCAN_LOG ?= $(BUILD)/stitch_top/logs/4_scan.log
 CHECK_TOP_NETLIST := $(CHECKS_BUILD)/stitch_top.v
 

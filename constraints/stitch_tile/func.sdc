@@ -41,21 +41,26 @@ set_input_delay {*}$outside -max 650 [get_ports store_rsp_data*]
 set_input_delay {*}$outside -min 0 [get_ports store_rsp_data*]
 
 # Spine side, east edge
+# Every east input comes from a register of the top beside the tile. Its shortest
+# clock-to-output at FF into a pin and a few microns of wire (35 ps, derated) less 10 ps
+# for the tile's alignment with the top's registers gives the minimum (Specification,
+# section Port budgets).
+set spine_side_min 25
 set spine_inputs [get_ports {xreq_n_* xreq_s_* xrsp_in_* xcredit_*_in}]
 set_input_delay {*}$outside -max 250 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $spine_side_min $spine_inputs
 set spine_outputs [get_ports {xreq_out_* xrsp_out_* xcredit_*_out}]
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 set_input_delay {*}$outside -max 300 [get_ports {wm_* cfg_*}]
-set_input_delay {*}$outside -min 0 [get_ports {wm_* cfg_*}]
+set_input_delay {*}$outside -min $spine_side_min [get_ports {wm_* cfg_*}]
 set_output_delay {*}$outside -max 300 [get_ports status_*]
 set_output_delay {*}$outside -min 0 [get_ports status_*]
 
 # Synchronised reset from the top
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $spine_side_min [get_ports rst_n]
 
 # Scan ports, idle in this mode
 set_input_delay {*}$outside -max 550 [get_ports {scan_en scan_in*}]
