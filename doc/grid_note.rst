@@ -58,12 +58,12 @@ them over the block.
 Power and drop
 --------------
 
-Figures of the routed top's full sign-off run of 2026-12-21, 01:10
-(``runs/top_signoff.rst``), and of ``make check-ir-positions`` on the same
-run. Power is at the typical corner over the peak workload's measured
-window (every tile sends a segment each cycle while serving neighbour
-fetches); the drop is static, at that power, with ideal supplies at the
-bump points.
+Figures of the routed top's full sign-off run of 2026-12-21, 01:10 (record
+Top sign-off), and of ``make check-ir-positions`` on the same run. Power is
+at the typical corner over the peak workload's measured window (every tile
+sends a segment each cycle while serving neighbour fetches); the drop is
+static, at that power, with ideal supplies at the bump points. The power at
+SS and FF is in Integration notes, section Power.
 
 =========================================  ===============================
 figure                                     value

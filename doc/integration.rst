@@ -61,7 +61,8 @@ the block's ports within 40 ps of a rising edge of ``clk``. The block's
 constraints take that 40 ps as inter-clock uncertainty, so the chip's clock
 distribution must hold it at all corners. Both clocks must run while
 either reset is asserted, since the reset synchronisers act on clock edges.
-In scan shift both clocks run at 10 ns with ``scan_en`` at 1.
+The insertion delay of both clocks at the block's registers is given in
+section Clock insertion delay.
 
 Resets
 ------
@@ -71,29 +72,164 @@ may be asserted and released at any time. Each must be held for at least
 four cycles of its clock. The block synchronises both edges, so a
 domain enters and leaves reset a few cycles after its pin changes.
 Either reset may be applied alone. Interface, section Resets, gives what
-each does and the exact edges at which the ports stop and start again. A core reset returns the configuration to an 8K picture
-(7680 x 4320 samples in eight stripes of 540 rows) with ``CTRL.ENABLE`` at
-1, so the tiles take descriptors as soon as the reset ends. For any other
+each does and the exact edges at which the ports stop and start again. A
+core reset returns the configuration to an 8K picture (7680 x 4320 samples
+in eight stripes of 540 rows) with ``CTRL.ENABLE`` at 1, so the tiles take
+descriptors as soon as the reset ends. For any other
 geometry software must clear ``ENABLE``, program ``PIC_SIZE`` and
 ``STRIPE_FIRST`` and set ``ENABLE`` again after each core reset, and the
 cores must not fetch before it has done so. In ``test_mode`` the reset
 pins drive the domains directly.
 
-Test
-----
+Port timing
+-----------
 
-In ``func`` mode ``scan_en`` and ``test_mode`` must be 0. The block has 36
-scan chains, each kept to one clock domain.
+The top's port budgets are the specification's limits and stand in the
+top's constraints. Specification, section Port budgets, gives them as
+maximum delays and derives the tile's from them. Every budget counts from
+the clock edge as it reaches the block's registers, which the constraints
+take as the register nearest the mean arrival of that clock at each corner.
+The chip's clock tree must therefore bring the edge to the cores' registers
+at the same time as to the block's registers. The insertion delay that this
+takes is given in section Clock insertion delay, and the block's Liberty
+views carry it as clock-tree-path arcs on ``clk`` and ``axi_clk``.
 
-==========  =================================  ===========  ============================
-chains      ports                              clock        logic
-==========  =================================  ===========  ============================
-0 to 31     ``scan_in``, ``scan_out`` 31:0     ``clk``      tile ``c`` owns 4c to 4c+3
-32 to 34    ``scan_in``, ``scan_out`` 34:32    ``clk``      the top's own logic
-35          ``scan_in``, ``scan_out`` 35       ``axi_clk``  the AXI4-Lite interface
-==========  =================================  ===========  ============================
+The hold side of the contract is the minimum delay. The block is built and
+signed off with a minimum delay of 0 ps on every port group, in both modes.
 
-The chain lengths come from the build. Clock gates take their test enable from ``scan_en``.
+=========================================  ====  ===========  ===============  ===============
+port group                                 dir   clock        minimum, func    minimum, shift
+=========================================  ====  ===========  ===============  ===============
+``fetch_valid``, ``fetch_x`` to            in    ``clk``      0 ps             0 ps
+``fetch_pic``
+``fetch_ready``                            out   ``clk``      0 ps             0 ps
+``seg_ready``                              in    ``clk``      0 ps             0 ps
+``seg_valid``, ``seg_data``, ``seg_row``,  out   ``clk``      0 ps             0 ps
+``seg_col``, ``seg_last``
+``store_rsp_data``                         in    ``clk``      0 ps             0 ps
+``store_req_*``                            out   ``clk``      0 ps             0 ps
+``wm_pic``, ``wm_row``                     in    ``clk``      0 ps             0 ps
+AXI4-Lite inputs                           in    ``axi_clk``  0 ps             0 ps
+AXI4-Lite outputs                          out   ``axi_clk``  0 ps             0 ps
+``scan_in[34:0]``                          in    ``clk``      0 ps             0 ps
+``scan_out[34:0]``                         out   ``clk``      0 ps             0 ps
+``scan_in[35]``                            in    ``axi_clk``  0 ps             0 ps
+``scan_out[35]``                           out   ``axi_clk``  0 ps             0 ps
+``scan_en``, ``test_mode``                 in    ``clk``      held at 0        held at 1
+``rst_n``, ``axi_rst_n``                   in    none         not checked      held at 1
+=========================================  ====  ===========  ===============  ===============
+
+The reset pins are asynchronous and feed only the first stage of their
+synchronisers, so hold is not checked on them and their wire is bounded to
+1.0 ns.
+
+A minimum input delay of 0 ps lets an input change at the earliest at the
+clock edge at the block's registers. The block's own paths from its pins
+then meet hold, with 8 ps of hold uncertainty, at every corner of the
+sign-off. A core must keep every output that drives the block steady until
+that edge, so its minimum output delay (clock-to-output and wire, at the
+fast corner), counted from the edge at the block's registers, must be at
+least 0 ps.
+Counted from the edge at the block's clock port, it must be at least the
+block's mean insertion delay, which the sign-off's constraints took as
+follows (clean ``make signoff`` run on commit ``ce12e9a``, record Sign-off
+from a clean checkout, run 2):
+
+======  ============  ============
+corner  ``clk``       ``axi_clk``
+======  ============  ============
+SS      626.4 ps      652.9 ps
+TT      453.8 ps      452.1 ps
+FF      353.7 ps      337.9 ps
+======  ============  ============
+
+A core's clock that reaches its registers ahead of the block's registers
+counts against this, and so does any skew of the chip's tree between them.
+For an output, the block keeps the old value until the edge at its
+registers, with at least 54.8 ps to spare at FF in the same run (output
+hold at ``seg_data[50]``). A core's capturing register may need no more
+hold time than the wire from the block's pin and that margin give it.
+
+Scan test
+---------
+
+The block has 36 scan chains, each kept to one clock domain. Scan shift is
+the mode ``shift`` of the constraints and of the sign-off, with the pins
+held as below.
+
+==========================  ================================================
+pin                         during shift
+==========================  ================================================
+``test_mode``               1, so the reset pins drive the domains directly
+``rst_n``, ``axi_rst_n``    1, both domains out of reset
+``scan_en``                 1, every flop takes its scan input and every
+                            clock gate is open
+``clk``, ``axi_clk``        10 ns (100 MHz), rising edges aligned
+``scan_in``                 arrives at most 5.0 ns and at least 0 ps after
+                            the edge at the block's registers
+``scan_out``                valid at most 5.0 ns after the edge at the
+                            block's registers, and held until that edge
+==========================  ================================================
+
+Other inputs do not reach the chains while ``scan_en`` is 1. In ``func``
+mode ``scan_en`` and ``test_mode`` must be 0.
+
+The chain lengths are those of the scan stages of the layouts in the clean
+``make signoff`` run on commit ``ce12e9a`` (the tile's ``scan_stitch.log``
+and the top's ``4_scan.log`` in the build logs), and that run's shift check
+(``make checks``) shifted a pattern through all 36 chains of the placed
+netlists and got it back after exactly these lengths.
+
+==========  ===========  ============  ===========================  ===============
+chains      ports        clock         flops per chain              output
+==========  ===========  ============  ===========================  ===============
+0 to 31     31:0         ``clk``       2,714 (chains 4c to 4c+2),   as shifted in
+                                       2,712 (chain 4c+3)
+32, 33      32, 33       ``clk``       1,962                        as shifted in
+34          34           ``clk``       1,961                        inverted
+35          35           ``axi_clk``   99                           inverted
+==========  ===========  ============  ===========================  ===============
+
+Tile ``c`` owns chains ``4c`` to ``4c+3``, which hold all 10,854 of its
+flops. Chains 32 to 35 hold 5,984 of the top's 5,988 flops. The four left
+out are the two stages of each reset synchroniser, which sample a pin that
+may change at any time and are bypassed in ``test_mode``. A chain of odd
+length gives its pattern back inverted. The longest chain needs 2,714 shift
+cycles, 27.1 us at 100 MHz, and the shift check ran 2,842 (128 more, to
+compare the output).
+
+The same run signed off ``shift`` at SS, TT and FF with a setup slack of at
+least 4.456 ns (SS) and a hold slack of at least 2.3 ps (FF, a scan input in
+spine link 4).
+
+A capture cycle needs ``scan_en`` at 0 with ``test_mode`` still at 1, and
+that combination is in no mode of the sign-off, since ``func`` holds
+``test_mode`` at 0 and ``shift`` holds ``scan_en`` at 1. With both resets
+at 1, ``test_mode`` only selects the reset pins, which are then constant,
+so a capture uses the functional paths that ``func`` times. The table shows
+what that leaves.
+
+========================================  ==========================================
+capture needs                             covered by
+========================================  ==========================================
+functional paths, setup                   ``func`` at 1.0 GHz (``clk``) and 2.0 ns
+                                          (``axi_clk``), SS, TT and FF
+functional paths, hold, both clocks'      ``func``, whose hold checks include the
+rising edges aligned                      aligned edges of the two clocks
+``scan_en`` falling before the capture    no run, because ``scan_en`` is a constant
+edge and rising after it                  in both modes and its tree is not timed
+reset pins with ``test_mode`` at 1        no run, so both resets must stay at 1
+                                          through capture
+capture at speed (1.0 GHz) with           no run
+``test_mode`` at 1
+patterns and fault coverage               no run, since the block has no test
+                                          patterns
+========================================  ==========================================
+
+A capture at the shift rate should therefore work, but no run has timed
+it. The tester should give ``scan_en`` a whole shift period (10 ns) on each
+side of the capture edge. Capture at speed needs a capture mode in the
+block's constraints and sign-off first.
 
 Physical integration
 --------------------
@@ -102,42 +238,156 @@ The core pins are on the west edge, each core's pins in line with its
 tile, and its watermark pins beside the channel south of that tile. The
 AXI4-Lite pins, ``axi_clk`` and ``axi_rst_n`` are on the north edge, and
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports on the
-east edge. The block routes signals up to M7. M8 and M9 carry power only,
-and the chip must not route signals on them over the block.
+east edge. The outline is 132.84 um by 976.05 um (placement check of the
+top's sign-off).
 
-VDD and VSS bumps sit on a 50 um pitch each over the whole block, with the
-two rails interleaved. The block's grid is built from that array for a
-static drop of at most 3% per rail at 1.25 times the peak-workload power,
-and the build reports the drop at each tile position.
+The block routes signals on M1 to M7. M8 and M9 carry the block's power
+mesh under the bumps, so the chip must route no signal on M8 or M9 anywhere
+inside the block's outline.
+
+The block's VDD and VSS bumps and their coordinates are in Grid note,
+section Bump map, and the chip's bumps must sit there, since the block's
+grid and its drop figures are built on them.
+
+Power
+-----
+
+The table gives the power over the peak workload's measured window (715 to
+3,715 ns of the bench run ``workload``, every tile sending a segment each
+cycle while serving its partner), on the routed layouts of the clean
+``make signoff`` run on commit ``ce12e9a``.
+
+=================  ==========  ==========  =============================
+corner             top's own   each tile   whole block (top and 8 tiles)
+=================  ==========  ==========  =============================
+SS, 0.63 V, 100 C  23.9 mW     14.11 mW    136.8 mW
+TT, 0.70 V, 25 C   30.0 mW     17.76 mW    172.0 mW
+FF, 0.77 V, 0 C    37.9 mW     22.88 mW    221.0 mW
+=================  ==========  ==========  =============================
+
+The budget should take the FF figure, 221.0 mW, which is the highest.
+Leakage is below 1 mW at every corner (0.81 mW at SS).
+
+The TT figures are the sign-off's own (power check of both levels). The SS
+and FF figures were measured the same way in one OpenROAD session per
+corner and level: the routed DEF with the kit's LEF, the kit's Liberty files
+of the corner, the sign-off's extracted parasitics and port loads, and the
+activity file that the sign-off's power check wrote from the bench run.
+The top's session reads the tile's Liberty view of the corner, with its
+clock-to-output arcs read as combinational arcs as the sign-off reads them
+at TT, and counts no power inside the tiles. Each tile's power comes from
+the tile's own session and activity (that of tile 0 in the bench run) and
+is counted eight times. Run at TT, the same sessions give the sign-off's
+figures exactly (29.98 mW and 17.76 mW), and in the SS and FF sessions
+every pin took its activity from the file.
+
+Views and corners
+-----------------
+
+======  ==============  ===============================================
+corner  conditions      use
+======  ==============  ===============================================
+SS      0.63 V, 100 C   setup at 1.0 GHz, slew and capacitance limits
+TT      0.70 V, 25 C    power, clock slew, static drop
+FF      0.77 V, 0 C     hold
+======  ==============  ===============================================
+
+The chip should time the block at each corner with the block's Liberty view
+of that corner, or with the netlist and SPEF under the top's constraints.
+The sign-off checked setup and hold at all three corners in both modes.
+The margins that bind are setup at SS (+3.4 ps) and hold at FF (+2.3 ps),
+from the clean ``make signoff`` run on commit ``ce12e9a``. The Liberty
+views model the ``func`` mode only, because they are written under the
+``func`` constraints. Timing of scan shift at the chip needs the netlist,
+the SPEF and the constraints of ``shift`` in the repository.
+
+Some figures rest on an estimate or an ideal:
+
+* The static drop (Grid note, section Power and drop) takes ideal supplies
+  at the bump points, with no bump or package resistance, and covers no
+  dynamic drop. It is computed at the TT power. No drop analysis was run
+  at FF, where the current is 1.17 times that at TT (221.0 mW at 0.77 V
+  against 172.0 mW at 0.70 V).
+* Power comes from a simulation without cell delays, so glitch power is
+  left out. Every tile is counted at the power of tile 0.
+* The kit has one set of extraction rules, so the parasitics are the same
+  at every corner.
+* Electromigration is not checked, since the kit gives no current limits.
+* The clock insertion delays below come from the flow's extraction. On the
+  sign-off's own extraction the same session gives the sign-off's means,
+  7.5 ps later for ``clk`` at TT (453.8 ps against 446.3 ps).
 
 Hand-off views
 --------------
 
-The views below are built by make from a clean checkout, and the README
-lists the targets. Outline, pin positions, timing arcs and parasitics are
-figures of the build, not of this note, and measured figures are in the
-README and runs/.
+``make handoff`` builds every view below from the routed layouts, and
+``make signoff`` ends with it. The tile's views are under
+``build/stitch_tile`` (GDS) and ``build/stitch_tile/final_views``, the
+top's under ``build/stitch_top`` (GDS) and ``build/stitch_top/views``.
 
-================  ============================================================
-view              contents
-================  ============================================================
-GDS               the routed top with the eight tiles merged, and the tile
-LEF               abstracts of the top and of the tile (``make handoff``)
-Liberty           timing models of the top and the tile at SS, TT and FF
-netlist           the routed gate-level netlists of the top and the tile
-SPEF              parasitics of the routed top and tile at each corner
-SDC               the top's constraints for ``func`` and ``shift``
-grid note         the document Grid note: the bump map, the grid, the
-                  peak-workload power and the static drop at each tile
-                  position, from the routed top
-================  ============================================================
+=======  =====  ===========  ========================  ==============================================
+view     level  corners      make target               run that reads it
+=======  =====  ===========  ========================  ==============================================
+GDS      tile   --           ``tile-gds``              the tile's sign-off (DRC, LVS), the top's GDS
+                                                       merge and sign-off
+GDS      top    --           ``top-gds``               the top's sign-off (DRC, LVS)
+LEF      tile   --           ``tile-final-views``      every stage of the top's layout, the top's GDS
+                                                       merge and sign-off
+LEF      top    --           ``top-views``             none
+Liberty  tile   SS, TT, FF   ``tile-final-views``      the top's synthesis and layout at SS, its
+                                                       layout from the clock tree on at FF, and the
+                                                       top's sign-off at all three (TT in its power
+                                                       check)
+Liberty  top    SS, TT, FF   ``top-views``             none
+netlist  tile   --           ``tile-final-views``      ``make check-flat``
+netlist  top    --           ``top-views``             none as a view. ``make check-flat`` reads
+                                                       ``final.v``, the same file
+SPEF     tile   SS, TT, FF   ``tile-final-views``      ``make check-flat`` at SS and FF, none at TT
+SPEF     top    SS, TT, FF   ``top-views``             none as a view. ``make check-flat`` reads
+                                                       ``final.spef``, of which the FF view is a
+                                                       copy
+SDC      tile   ``func``     ``tile-final-views``      none
+SDC      top    ``func``     ``top-views``             none
+=======  =====  ===========  ========================  ==============================================
 
-Port budgets
-------------
+The top's LEF, Liberty and SDC views are read by no run of the project, so
+nothing has checked them against the layout. The document Grid note goes
+with the views, for the bump map, the grid and the drop at each tile
+position.
 
-The top's port budgets are the specification's limits and stand in the
-top's sign-off configuration. The chip must deliver inputs and take outputs
-within them, from the mean clock arrival at the block's registers. The
-tile's budgets are derived from the top's and stand in the tile's
-configuration. Both tables and the derivation are in Specification,
-section Port budgets.
+Clock insertion delay
+---------------------
+
+The table gives the insertion delay of ``clk`` and ``axi_clk`` from the
+block's clock ports to its registers, the tiles' registers included, with
+the 5% derates of the constraints (minimum early, maximum late). The last
+column is the difference of the two clocks' mean arrivals at the top's own
+registers, which is the skew between the two ports that a chip tree would
+see if it balanced each port to its own insertion delay. The block's
+timing assumes the two ports are driven with aligned edges, and the limit
+of 40 ps between them (section Clocks) stays.
+
+======  ========  ========  =========  ============  ============  =============  ===============
+corner  ``clk``   ``clk``   ``clk``    ``axi_clk``   ``axi_clk``   ``axi_clk``    ``clk`` minus
+        min       max       mean       min           max           mean           ``axi_clk``
+======  ========  ========  =========  ============  ============  =============  ===============
+SS      518.2     695.3     619.5      614.1         698.2         655.8          -36.3
+TT      377.0     523.6     446.3      425.1         482.9         453.9          -7.6
+FF      293.3     421.6     346.6      317.5         360.7         339.0          +7.6
+======  ========  ========  =========  ============  ============  =============  ===============
+
+All figures are in ps, for the rising edge.
+
+The figures were measured on the routed top of the clean ``make signoff``
+run on commit ``ce12e9a`` (``build/stitch_top/final.def``, the layout that
+was signed off), in one OpenROAD session per corner: the kit's LEF and the
+tile's LEF, the routed DEF, the kit's Liberty files of the corner and the
+tile's Liberty view of that corner, the flow's parasitics
+(``build/stitch_top/final.spef``) and the top's ``func`` constraints, with
+propagated clocks. Minimum and maximum are those that
+``report_clock_latency -include_internal_latency`` prints, and each mean is
+the average over the top's own registers of the midpoint between early and
+late arrival. The layout will change,
+and the table is then refreshed column by column from the flow's reports
+of the same figures, ``build/stitch_top/reports/clock_latency_SS.txt``,
+``_TT.txt`` and ``_FF.txt``, with the run named here.

@@ -17,17 +17,18 @@ the watermark registers and the AXI4-Lite register block. All buffers are
 flops, so there are no macros. The process is ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C).
 
-=====  ================  ================================  =============  ==========================
-level  module            instances                         planned cells  routing layers
-=====  ================  ================================  =============  ==========================
-tile   ``stitch_tile``   8, ``u_tile_0`` to ``u_tile_7``   25,000 each    M1 to M6
-top    ``stitch_top``    1                                 16,000 own     M1 to M7, M8 and M9 power
-=====  ================  ================================  =============  ==========================
+=====  ================  ================================  =======================  ==========================
+level  module            instances                         planned cells            routing layers
+=====  ================  ================================  =======================  ==========================
+tile   ``stitch_tile``   8, ``u_tile_0`` to ``u_tile_7``   25,000 each, placed      M1 to M6
+top    ``stitch_top``    1                                 12,000 own, synthesized  M1 to M7, M8 and M9 power
+=====  ================  ================================  =======================  ==========================
 
 What is seen at the ports and in the registers is specified in Interface.
 This document explains how the design meets it and derives the main sizes
-and margins. The numbers here are from the plan; measured figures are in the
-README and runs/.
+and margins. Numbers are from the plan unless a run is named with them.
+Section Size gives the final sizes, and the other measured figures are in
+the README and in the run records listed in Layout runs.
 
 Tile
 ----
@@ -286,25 +287,91 @@ Each stitch-buffer entry costs 320 flops and a mux level, about 700 placed
 cells, so ``STITCH_DEPTH`` 2 and 4 give about 24,300 and 25,700. Tap cells
 are physical only and are not counted.
 
-The top's own cells are mostly spine registers and port buffers.
+The top's own logic is the spine links, the response merge, the watermark
+registers, the configuration and counters, and the AXI4-Lite interface. Its
+flops follow from the RTL's register widths, and the top's synthesized
+netlist in the clean ``make signoff`` run on commit ``ce12e9a`` has exactly
+that many (5,988).
 
-==================================================  ======  ===========  ============
-top unit                                            flops   other cells  total
-==================================================  ======  ===========  ============
-spine, 7 boundaries of 700 link flops               4,900                4,900
-response merge, 6 tiles x 321 bits                          1,930        1,930
-watermark registers, 8 x 21                         170                  170
-configuration, status, counters and crossing        370     800          1,170
-AXI4-Lite interface, reset synchronisers, copies    175     300          475
-port buffers, 8 cores x 754 west ports                      6,030        6,030
-repeaters, clock tree and hold buffers                      1,350        1,350
-total                                               5,615   10,410       about 16,000
-==================================================  ======  ===========  ============
+==================================================  ======
+top unit, from the RTL's widths                     flops
+==================================================  ======
+spine links, 7 boundaries x 700                     4,900
+watermark registers, 8 cores x (8 + 13)             168
+configuration, 1 + 2 x 13 + 8 x 13                  131
+configuration copies beside the tiles, 8 x 53       424
+status and error flags, 8 x (4 + 1)                 40
+error counters, 8 x 16                              128
+register access in the core domain                  70
+AXI4-Lite interface (``axi_clk``)                   99
+reset synchronisers (2 x 2) and reset copies (24)   28
+total                                               5,988
+==================================================  ======
 
 A boundary's 700 link flops are two request links of 27 bits, two response
-links of 321 bits and four credits.
+links of 321 bits and four credits. The configuration is the enable, the
+picture size and the eight stripe bounds, and a copy beside a tile holds
+the enable and the four 13-bit fields of that tile. The core-domain access registers
+are the request, write, acknowledge, index (5), strobes (4), write data (26,
+since six bits of the word have no field) and read data (32). The AXI
+interface holds two 10-bit addresses, the write data, strobes and index of
+the access, the read data, two responses and eight state flags. The reset
+copies are one per tile, one per core's west ports, one per spine link and
+one for the register block.
 
-The whole design is 8 x 25,000 + 16,000 = 216,000 placed cells.
+The other cells of the same netlist, by kind:
+
+==================================================  ======
+cells other than flops                              count
+==================================================  ======
+OAI22, the response merge of tiles 1 to 6           1,929
+inverters                                           2,040
+clock gates, four per spine link                    28
+other gates (decode, read select, counters, AXI     1,755
+handshakes, reset gating of the west ports)
+buffers and tie cells                               5
+total                                               5,757
+==================================================  ======
+
+Tiles 1 to 6 have a link on both sides, so each takes its response input
+through a 320-bit select, and 6 x 320 = 1,920 of the OAI22 cells are that
+select. Tiles 0 and 7 need none. The top synthesizes to 5,988 + 5,757 =
+11,745 cells.
+
+The plan had 16,000. It counted 6,030 port buffers and 1,350 repeaters,
+clock-tree and hold buffers, which the layout adds after synthesis and the
+size check does not see. It left out the 424 flops of the configuration
+copies, which the top floorplan asks for (section Top floorplan), and the
+inverters. The planned size of the top's own logic is therefore 12,000
+cells at synthesis: the 5,988 flops of the RTL, the 1,920 cells of the
+merge and the 3,837 other cells of the synthesized netlist, rounded up. The
+design is left as it is. The sign-off's limit on the top's cells was set
+from the old plan and still holds with room.
+
+Main sizes
+~~~~~~~~~~
+
+The figures below are those of the clean ``make signoff`` run on commit
+``ce12e9a`` (record Sign-off from a clean checkout, run 2), whose tile and
+top sign-off runs wrote the values in ``runs/signoff.csv``. Placed cells
+leave out taps, fill and decaps.
+
+=================================  ============  ============  ===============================
+figure                             tile          top, own      from
+=================================  ============  ============  ===============================
+cells at synthesis                 25,823        11,745        size check, ``synth_cells``
+registers                          10,854        5,988         size check
+cells placed                       35,584        42,844        placement check
+buffers placed                     9,473         30,393        routed DEF, by cell type
+cell area                          6,374 um2     5,254 um2     ``cell_area_um2``
+=================================  ============  ============  ===============================
+
+The tile's plan of 25,000 counted placed cells, and the tile came out
+larger at both stages. The whole design synthesizes to 8 x 25,823 + 11,745
+= 218,329 cells. The top's ``levels`` check counts 218,284, because it
+leaves out buffers and tie cells (8 x 25,818 + 11,740). Placed, it is 8 x
+35,584 + 42,844 = 327,516 cells. Of the top's placed buffers, 7,709 are hold
+buffers (record Top clock repair, run r6, the layout that was signed off).
 
 Tile outline
 ------------
@@ -553,6 +620,8 @@ top, own               1       ``axi_clk``          about 150
 
 The top brings all 36 chains to its ports (Interface, section Ports of
 ``stitch_top``). The longest chain takes about 27 us to load at 100 MHz.
+The chain lengths of the build and the test protocol are in Integration
+notes, section Scan test.
 
 Port budgets
 ------------

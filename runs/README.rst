@@ -6,28 +6,29 @@ One row for each run that decided something. Slack is at the slow corner
 specification's uncertainty. Placed runs use ideal clocks and placement
 parasitics, routed runs extracted parasitics. Overflow counts global-route
 edges over capacity, DRC the router's markers on the final layout. Area is
-cell area without fill. The record of each run is in the file named.
+cell area without fill. The last column names the record of each run, as
+listed below the notes.
 
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ==============================
+=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 level  time   stage reached             WNS (ps)  TNS (ps)  hold     overflow  DRC  area (um2)  record
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ==============================
-tile   16:39  detailed placement        -55.0     -62.9     --       --        --   4,895 (1)   tile_reset_feedthrough.rst
-tile   17:27  detailed placement        +76.2     0         --       --        --   5,002 (1)   tile_reset_feedthrough.rst
-tile   18:52  detailed placement        +63.2     0         --       --        --   --          tile_stitch_depth.rst
-tile   18:50  routed, sign-off (2)      +25.9     0         +5.3     0         0    6,420       tile_signoff.rst
-tile   20:23  routed, sign-off          +34.8     0         +4.8     0         0    6,374       tile_signoff.rst
-tile   23:45  routed, sign-off PASS     +34.8     0         +4.8     0         0    6,374       tile_signoff.rst
-top    17:07  detailed placement (3)    -56       -34,000   --       --        --   --          top_response_select.rst
-top    17:30  detailed placement (3)    +71.2     0         +29.3    --        --   --          top_response_select.rst
-top    18:17  detailed placement        +64.8     0         +18.2    --        --   --          top_grid_estimate.rst
-top    21:20  routed, sign-off          -26.7     -117.9    met      107 (4)   0    96,828 (5)  top_signoff.rst
-top    23:05  routed, sign-off (6)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_clock_repair.rst
-top    01:10  routed, sign-off PASS     +3.4      0         +2.3     208 (4)   0    96,629 (5)  top_signoff.rst
-tile   02:35  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       make_signoff.rst
-top    03:46  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  make_signoff.rst
-tile   04:29  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       make_signoff.rst
-top    05:44  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  make_signoff.rst
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ==============================
+=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
+tile   16:39  detailed placement        -55.0     -62.9     --       --        --   4,895 (1)   A
+tile   17:27  detailed placement        +76.2     0         --       --        --   5,002 (1)   A
+tile   18:52  detailed placement        +63.2     0         --       --        --   --          B
+tile   18:50  routed, sign-off (2)      +25.9     0         +5.3     0         0    6,420       C
+tile   20:23  routed, sign-off          +34.8     0         +4.8     0         0    6,374       C
+tile   23:45  routed, sign-off PASS     +34.8     0         +4.8     0         0    6,374       C
+top    17:07  detailed placement (3)    -56       -34,000   --       --        --   --          D
+top    17:30  detailed placement (3)    +71.2     0         +29.3    --        --   --          D
+top    18:17  detailed placement        +64.8     0         +18.2    --        --   --          E
+top    21:20  routed, sign-off          -26.7     -117.9    met      107 (4)   0    96,828 (5)  F
+top    23:05  routed, sign-off (6)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  G
+top    01:10  routed, sign-off PASS     +3.4      0         +2.3     208 (4)   0    96,629 (5)  F
+tile   02:35  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       H
+top    03:46  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
+tile   04:29  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       H
+top    05:44  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
+=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
 layout, timing and decks only. (3) With stand-in tile views. (4) Edges over the 0.25-adjusted
@@ -35,3 +36,14 @@ capacity, all with free tracks. (5) Tiles included. Times are of
 2026-12-20, and from 01:10 on of 2026-12-21; the repository's history gives the
 commit of each state. (6) A scratch copy of the configuration, run on
 slack and clocks only.
+
+Records:
+
+* A: Tile placement: reset feed-through to the west outputs
+* B: Tile size against the stitch-buffer depth
+* C: Tile sign-off
+* D: Top placement: the spine's response select and the register copies
+* E: Top power grid: strap widths from a drop estimate
+* F: Top sign-off
+* G: Top clock repair on the routed layout
+* H: Sign-off from a clean checkout

@@ -31,5 +31,5 @@ factor), and the pad size is an assumption. The routed top's sign-off run
 with the bumps as sources gives the real figure.
 
 The grid builder later drew only three of the five straps of each band,
-6 um apart (``runs/top_signoff.rst``), so the bump script now asks for
+6 um apart (record Top sign-off), so the bump script now asks for
 three. The estimate above was not repeated with three straps.
