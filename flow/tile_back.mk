@@ -41,7 +41,7 @@ $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.stamp
 tile-route: $(TILE_BUILD)/routed.odb
 
 # Fill, routing check, final database and extracted timing
-$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/routed.odb flow/tile_finish.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/routed.odb flow/tile_finish.tcl flow/via_resistance.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
 	$(content_stamp)
 $(TILE_BUILD)/final.def: $(TILE_BUILD)/finish.stamp
 	$(call tile_back_stage,finish)
@@ -62,7 +62,7 @@ tile-gds: $(TILE_GDS)
 $(TILE_FINAL_VIEWS)/views.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
-$(TILE_FINAL_VIEWS)/stitch_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_FINAL_VIEWS)/views.sdc flow/tile_final_views.tcl
+$(TILE_FINAL_VIEWS)/stitch_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_FINAL_VIEWS)/views.sdc flow/tile_final_views.tcl flow/via_resistance.tcl
 	@echo "tile: final views at $*"
 	@$(TILE_BACK_ENV) TILE_FINAL_VIEWS=$(TILE_FINAL_VIEWS) TILE_CORNER=$* TILE_LIBS='$(ASAP7_LIBS_$*)' \
 	    $(PNR_RUN) flow/tile_final_views.tcl > $(TILE_BUILD)/logs/final_views_$*.log 2>&1 \
@@ -75,8 +75,24 @@ tile-final-views: $(TILE_FINAL_VIEWS)/stitch_tile.lef $(TILE_FINAL_VIEWS)/stitch
 tile-signoff: $(TILE_BUILD)/final.def $(TILE_GDS)
 	signoff run signoff/stitch_tile.toml --out $(TILE_SIGNOFF) $(SIGNOFF_FLAGS)
 
-# Picture of the routed tile, supplies hidden, committed under runs/
+# Picture of the routed tile, cells coloured by unit, supplies hidden, committed under runs/
 tile-image-routed: $(TILE_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/routed.png \
-	    openroad -no_init -exit flow/tile_image.tcl > $(TILE_BUILD)/logs/image_routed.log 2>&1
+	@mkdir -p $(TILE_BUILD)/logs
+	IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/routed.png \
+	    $(PICTURE_RUN) flow/tile_image.tcl > $(TILE_BUILD)/logs/image_routed.log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TILE_BUILD)/routed.png -colors 32 -strip runs/stitch_tile_routed.png
+
+# Hold buffers by class, and clock latency and skew, on the routed tile, one corner a session
+define tile_hold_report
+	@REPORT_LEVEL=tile REPORT_CORNER=$(1) REPORT_OUT=$(TILE_REPORTS)/hold_clock_$(1).txt \
+	REPORT_LIBS='$(ASAP7_LIBS_$(1))' REPORT_DB=$(TILE_BUILD)/final.odb REPORT_SDC=$(TILE_SDC) \
+	REPORT_SPEF=$(TILE_BUILD)/final.spef $(PNR_RUN) flow/report_hold_clock.tcl > $(TILE_BUILD)/logs/hold_clock_$(1).log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/logs/hold_clock_$(1).log; exit 1; }
+
+endef
+
+.PHONY: tile-hold-report
+tile-hold-report: $(TILE_BUILD)/final.def flow/report_hold_clock.tcl
+	$(foreach corner,SS TT FF,$(call tile_hold_report,$(corner)))
+	@head -n 8 $(TILE_REPORTS)/hold_clock_FF.txt

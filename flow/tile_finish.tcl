@@ -35,6 +35,8 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # Extracted timing, slow and fast corner
+source flow/via_resistance.tcl
+vias_for_extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef

@@ -25,7 +25,7 @@ endef
     check-ir-positions check-ir-positions-bad top-image-routed top-views
 
 # Clock trees, the axi_clk delay chain and repair
-$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_detail.odb flow/top_cts.tcl flow/top_clock_balance.tcl tools/cts_bounds.tcl $(TOP_BACK_SETTINGS) \
+$(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_detail.odb flow/top_cts.tcl flow/top_clock_balance.tcl flow/top_clock_trunk.tcl flow/scan_order.tcl tools/cts_bounds.tcl tools/hold_repair.tcl $(TOP_BACK_SETTINGS) \
     $(TOP_SDC) $(TOP_TILE_LIBS) top-always
 	$(top_stamp)
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
@@ -42,7 +42,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 top-route: $(TOP_BUILD)/7_route.odb
 
 # Port registers' leaves, the axi_clk chain, then setup and hold repair on extracted parasitics
-$(TOP_BUILD)/7_repair.stamp: $(TOP_BUILD)/7_route.odb flow/top_repair.tcl flow/top_port_clock.tcl flow/top_clock_balance.tcl \
+$(TOP_BUILD)/7_repair.stamp: $(TOP_BUILD)/7_route.odb flow/top_repair.tcl flow/via_resistance.tcl flow/top_clock_balance.tcl \
     $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_repair.stamp
@@ -51,7 +51,7 @@ $(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_repair.stamp
 top-repair: $(TOP_BUILD)/7_repair.odb
 
 # Fill, routing check, final database and extracted timing
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_repair.odb flow/top_finish.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_repair.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.stamp
 	$(call top_back_stage,8_final,finish)
@@ -71,7 +71,7 @@ top-gds: $(TOP_GDS)
 
 # Full sign-off of the routed top. Its levels check needs the tile's own full run first.
 top-signoff: $(TOP_BUILD)/final.def $(TOP_GDS)
-	signoff run signoff/stitch_top.toml -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run signoff/stitch_top.toml -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_SIGNOFF) $(SIGNOFF_FLAGS)
 
 # Flat timing across the hierarchy at SS and FF, each corner in a session of its own, against the top's own run.
 # Its constraints are the top's, with the port budgets counted from the top's own registers.
@@ -130,10 +130,12 @@ check-ir-positions-bad: $(IR_INPUTS)
 	@grep -E '^(IR|u_tile)' $(TOP_BUILD)/ir_bad/report.txt
 	@echo "drop check failed on the raised tile drop, as it must"
 
-# Picture of the routed top, grid left out, committed under runs/
+# Picture of the routed top, cells coloured by unit, grid left out, committed under runs/
 top-image-routed: $(TOP_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png \
-	    openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1
+	@mkdir -p $(TOP_BUILD)/logs
+	TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png \
+	    $(PICTURE_RUN) flow/top_picture.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TOP_BUILD)/routed.png -colors 32 -strip runs/stitch_top_routed.png
 
 # Hand-off views of the routed top, one corner a session: LEF abstract, Liberty at SS, TT and FF,
@@ -142,10 +144,25 @@ TOP_VIEWS := $(TOP_BUILD)/views
 $(TOP_VIEWS)/views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
-$(TOP_VIEWS)/stitch_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS)/views.sdc flow/top_views.tcl
+$(TOP_VIEWS)/stitch_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS)/views.sdc flow/top_views.tcl flow/via_resistance.tcl
 	@echo "top: views at $*"
 	@$(TOP_ENV) TOP_VIEWS=$(TOP_VIEWS) TOP_CORNER=$* TOP_LIBS='$(ASAP7_LIBS_$*)' \
 	    $(PNR_RUN) flow/top_views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/logs/views_$*.log; exit 1; }
 $(TOP_VIEWS)/stitch_top.lef: $(TOP_VIEWS)/stitch_top_SS.lib
 top-views: $(TOP_VIEWS)/stitch_top.lef $(TOP_VIEWS)/stitch_top_TT.lib $(TOP_VIEWS)/stitch_top_FF.lib $(TOP_GDS)
+
+# Hold buffers by class, and clock latency and skew, on the routed top, one corner a session
+define top_hold_report
+	@REPORT_LEVEL=top REPORT_CORNER=$(1) REPORT_OUT=$(TOP_REPORTS)/hold_clock_$(1).txt \
+	REPORT_LIBS='$(ASAP7_LIBS_$(1))' REPORT_DB=$(TOP_BUILD)/final.odb REPORT_SDC=$(TOP_SDC) \
+	REPORT_SPEF=$(TOP_BUILD)/final.spef TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	$(PNR_RUN) flow/report_hold_clock.tcl > $(TOP_BUILD)/logs/hold_clock_$(1).log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/logs/hold_clock_$(1).log; exit 1; }
+
+endef
+
+.PHONY: top-hold-report
+top-hold-report: $(TOP_BUILD)/final.def flow/report_hold_clock.tcl
+	$(foreach corner,SS TT FF,$(call top_hold_report,$(corner)))
+	@head -n 10 $(TOP_REPORTS)/hold_clock_FF.txt

@@ -30,13 +30,11 @@ set global_route_adjustment 0.25
 # Clock tree (ps)
 set cts_max_skew 30
 set cts_max_slew 50
-# Sign-off holds the port registers within 50 ps of the mean at every corner
-set port_skew_aim 30.0
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Repair aims this far past zero (ps)
 set setup_margin 0
-set hold_margin 5
+set hold_margin 8
 
 # Fill, widest first, in both flavours, since a filler must match the implant of its row
 set fill_cells {}

@@ -75,12 +75,13 @@ proc tile_insertion {corner} {
 
 # Buffers go in front of the load pins, or after a net's driver, one at a
 # time, until the measured gap closes to within half a buffer's delay.
-proc delay_until {name insert_args place gap_script} {
+proc delay_until {name insert_args place gap_script {cell ""}} {
+    if {$cell eq ""} { set cell $::chain_cell }
     set added 0
     set step 20.0
     set gap [uplevel #0 $gap_script]
     while {$gap > $step / 2 && $added < 48} {
-        insert_buffer {*}$insert_args -buffer_cell $::chain_cell -location $place \
+        insert_buffer {*}$insert_args -buffer_cell $cell -location $place \
             -buffer_name ${name}_delay -net_name ${name}_delayed
         incr added
         estimate_parasitics -placement

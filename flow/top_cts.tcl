@@ -1,7 +1,9 @@
-# Top clock trees, axi_clk matched to clk at the crossing registers, then setup and hold repair
+# Top clock trees: the clk trunk and its regions, axi_clk matched to clk at
+# the crossing registers, then setup and hold repair
 
 source flow/top_back_setup.tcl
 source flow/top_clock_balance.tcl
+source flow/top_clock_trunk.tcl
 load_stage 5_detail
 
 # Port buffers
@@ -27,9 +29,17 @@ detailed_placement
 set_dont_touch [get_nets $port_nets]
 estimate_parasitics -placement
 
-# Clock trees
+# clk trunk, taps and region roots
+build_clock_trunk
+detailed_placement
+
+# Trees of the regions, the clock gates and axi_clk
+# The trunk is left as built, since only the nets listed get a tree.
 source tools/cts_bounds.tcl
+source tools/hold_repair.tcl
+set axi_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
 clock_tree_synthesis \
+    -clk_nets [concat [region_clock_nets] [$axi_net getName]] \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list $cts_buffers \
     {*}[cts_bounds $cts_max_skew $cts_max_slew]
@@ -38,8 +48,13 @@ estimate_parasitics -placement
 file mkdir $reports
 report_clock_skew -digits 1 > $reports/6_cts_skew.txt
 
-# axi_clk delay chain
-set chain [balance_axi_clk SS]
+# The top's own scan chains in leaf order
+source flow/scan_order.tcl
+order_scan_chains {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]} {scan_in[35] scan_out[35]}}
+
+# Regions to their tiles, then the axi_clk delay chain
+balance_regions SS
+balance_axi_clk SS
 detailed_placement
 
 # Port budgets count from the mean arrival of the built trees
@@ -53,7 +68,7 @@ report_worst_slack -min -digits 1 >> $reports/6_cts_before_repair.txt
 # Setup, then hold with a small margin at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement
@@ -62,7 +77,10 @@ global_connect
 # Reports
 estimate_parasitics -placement
 set out [open $reports/6_cts_crossing.txt w]
-puts $out "axi_clk delay chain: $chain buffers"
+puts $out "axi_clk delay chain: [llength [get_cells axi_clk_delay*]] buffers"
+puts $out "region delay buffers: [llength [get_cells clk_*_delay*]]"
+puts $out [trunk_report SS]
+puts $out [trunk_report FF]
 puts $out [crossing_report]
 puts $out [tile_alignment SS]
 puts $out [tile_alignment FF]

@@ -27,6 +27,8 @@ write_def $top_build/final.def
 write_verilog $top_build/final.v
 
 # Extracted timing at both corners
+source flow/via_resistance.tcl
+vias_for_extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/final.spef
 read_spef $top_build/final.spef

@@ -34,9 +34,4 @@ detailed_route \
     -output_drc $reports/7_route_drc.rpt \
     -verbose 1
 
-# The clock trees evened out on extracted parasitics, with the router's own
-# command, kept with the tools
-set extraction_rules $platform/rcx_patterns.rules
-source $::env(TOP_ROUTED_REPAIR)
-repair_routed_clocks
 write_db $top_build/7_route.odb

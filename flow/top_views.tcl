@@ -20,6 +20,8 @@ read_sdc $views/views.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics; the kit has one set of extraction rules for every corner
+source flow/via_resistance.tcl
+vias_for_extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/stitch_top_$corner.spef
 read_spef $views/stitch_top_$corner.spef
