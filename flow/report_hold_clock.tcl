@@ -129,12 +129,13 @@ dict for {group count} $groups { puts $out [format "  %-14s %6d" $group $count] 
 
 # Clock latency and skew, extracted parasitics
 close $out
+# At the top, a tile's clock pin counts with the tree inside it
+set inside [expr {$level eq "top" ? "-include_internal_latency" : ""}]
 set text ""
-foreach command {
-    {report_clock_latency -digits 1}
-    {report_clock_skew -setup -digits 1}
-    {report_clock_skew -hold -digits 1}
-} {
+foreach command [list \
+    "report_clock_latency -digits 1 $inside" \
+    "report_clock_skew -setup -digits 1 $inside" \
+    "report_clock_skew -hold -digits 1 $inside"] {
     with_output_to_variable report $command
     append text $report \n
 }

@@ -141,10 +141,15 @@ $(TILE_VIEWS)/stitch_tile_%.lib: $(TILE_BUILD)/placed.def $(TILE_VIEWS)/views.sd
 $(TILE_VIEWS)/stitch_tile.lef: $(TILE_VIEWS)/stitch_tile_SS.lib
 tile-views: $(TILE_VIEWS)/stitch_tile.lef $(TILE_VIEWS)/stitch_tile_TT.lib $(TILE_VIEWS)/stitch_tile_FF.lib
 
-# Picture of the placed tile
+# Picture of the placed tile, cells coloured by unit, committed under runs/
+# The unit colours are highlight groups, which OpenROAD sets only with its GUI up, so the
+# picture runs start the GUI on Qt's offscreen platform.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit
 tile-image: $(TILE_BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/placed.png \
-	    openroad -no_init -exit flow/tile_image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
+	@mkdir -p $(TILE_BUILD)/logs
+	IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/placed.png \
+	    $(PICTURE_RUN) flow/tile_image.tcl > $(TILE_BUILD)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/logs/image.log; exit 1; }
 	magick $(TILE_BUILD)/placed.png -colors 32 -strip runs/stitch_tile_placed.png
 
 # Sign-off's early checks of the constraints and taps on the placed tile

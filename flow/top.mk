@@ -113,7 +113,10 @@ top-early: $(TOP_BUILD)/synth.v $(TOP_TILE_LIBS)
 top-early-placed: $(TOP_BUILD)/5_detail.odb $(TOP_TILE_LIBS)
 	signoff run signoff/stitch_top.toml -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_BUILD)/5_detail.def --out $(TOP_BUILD)/signoff_early_placed
 
-# Picture of the placed top
+# Picture of the placed top, cells coloured by unit, committed under runs/
 top-image: $(TOP_BUILD)/5_detail.odb
-	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/5_detail.def PICTURE_PNG=runs/stitch_top_placed.png \
-	    openroad -no_init -exit flow/top_picture.tcl > $(TOP_BUILD)/logs/image.log 2>&1
+	@mkdir -p $(TOP_BUILD)/logs
+	TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$(TOP_BUILD)/5_detail.def PICTURE_PNG=$(TOP_BUILD)/placed.png \
+	    $(PICTURE_RUN) flow/top_picture.tcl > $(TOP_BUILD)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(TOP_BUILD)/logs/image.log; exit 1; }
+	magick $(TOP_BUILD)/placed.png -colors 32 -strip runs/stitch_top_placed.png
