@@ -548,9 +548,51 @@ synchronous window.
 
 Separate trees for the two clocks would differ by about 250 ps and take a
 quarter of that window. The ``axi_clk`` tree is therefore built to the
-insertion delay of ``clk`` at the crossing registers, and the latency of
-both clocks there and the inter-clock setup and hold are reported at SS and
-FF after the clock tree is built.
+insertion delay of ``clk`` at the crossing registers (section Clock
+distribution), and the latency of both clocks there and the inter-clock
+setup and hold are reported at SS and FF after the clock tree is built.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters mid-column on the east edge and is spread by a trunk that
+follows the column. A root buffer beside the port drives two branches, to
+the middles of the north and south halves of the column. Each branch splits
+into two, and each of those into two taps, one beside each tile's ``clk``
+pin. Every tap is reached through the same five buffers (BUFx12f, at most
+130 um apart on M4 to M7) and the same length of wire, about 430 um, so the
+taps stay together at every corner and no tap needs a delay of its own.
+
+A tap drives its tile's ``clk`` pin and two roots for the top's registers of
+its region, one for the plain registers and one for the clock gates of the
+spine links. A register joins the region of the tile that its outputs reach
+(a spine link register that feeds tile 4 hangs on tap 4), so that a path
+into a tile shares the trunk down to the tap and the derates on that part
+cancel. Registers that reach no tile join the nearest tap. The tree builder
+builds each region's trees below these roots. Each group, the plain
+registers and the registers of each clock gate, is then delayed with BUFx2
+cells until its mean arrival meets that of the tile's registers, which is
+the tap's arrival at the tile pin plus the tile's own insertion delay from
+its timing view (259 ps at SS, 138 ps at FF). The step of a BUFx2 leaves
+each group within about 8 ps of its tile at SS. Buffers track buffers from
+corner to corner, so the match found at SS holds at FF too.
+
+The tile's own tree is built by the tree builder. Its scan chains are put
+in clock-leaf order once that tree is built, so that a scan link joins two
+flops on one leaf and sees no skew, and the top's chains are ordered the
+same way.
+
+``axi_clk`` reaches its hundred registers by a tree of its own beside its
+port on the north edge. The crossing registers on the ``clk`` side sit in
+the register block beside it, and ``clk`` reaches them after the trunk and a
+region's tree, like every other register of the core domain. The
+configuration and counters there feed every tile, so they can't take an
+earlier branch without skew on all those paths. The ``axi_clk`` tree
+therefore starts with a chain of BUFx4 cells, about 18, which brings it to
+``clk``'s arrival at the crossing registers. The chain is matched at SS
+after the trees are built and trimmed at FF on the routed layout, where the
+crossing paths' hold is judged, because the trunk's wire does not scale with
+the corner as the chain's cells do.
 
 The chip may deliver the two clocks to the ports up to 40 ps apart. The
 constraints add this as inter-clock uncertainty between ``clk`` and
@@ -669,8 +711,28 @@ spine links, outputs                         0.30 ns       spine register
 ==============================  ===========  ============  ===========================
 
 The spine links are the ``xreq_*``, ``xrsp_*`` and ``xcredit_*`` ports.
-Hold is checked with input and output delays of 0. Uncertainty is 30 ps
-for setup and 8 ps for hold, with 5% on-chip variation, at both levels.
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip
+variation, at both levels.
+
+Hold is checked with input and output delays of 0, except at the tile's
+east inputs. Every spine link input, ``wm_*``, ``cfg_*`` and ``rst_n`` of a
+tile is driven by a register of the top beside the tile, clocked from the
+same tap of the clock trunk as the tile (section Clock distribution). Such
+an input changes at the earliest one clock-to-output of that register after
+the edge. For an SDFHx1 at FF with a 5 ps clock slew into 1.44 fF (the tile
+pin and a few microns of wire) that is 36.9 ps, or 35.1 ps with the 5%
+early derate. The clock distribution keeps a tile's registers within 10 ps
+of the top's registers beside it, which leaves 25 ps. The tile is therefore
+built and signed off with a minimum input delay of 25 ps on these ports.
+Without it the tile's hold repair put about 700 buffers on them. The top's
+flat hold timing with the eight tiles' netlists checks the figure at every
+position.
+
+The west inputs pass only the top's port buffer after the top's own
+minimum of 0. A BUFx2 takes 12.2 ps at FF with the early derate, which
+leaves 2 ps past the same 10 ps, so the west inputs keep a minimum of 0 at
+the tile too. The top's own ports keep 0, since the cores give no hold
+contract beyond it (Integration notes, section Port timing).
 
 Peak workload
 -------------
