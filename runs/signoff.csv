@@ -5,18 +5,18 @@ stitch_tile,bench_share_gap_north_cycles,2
 stitch_tile,bench_share_gap_south_cycles,2
 stitch_tile,bench_workload_end_ns,3715
 stitch_tile,bench_workload_start_ns,715
-stitch_tile,cell_area_um2,6374.33
+stitch_tile,cell_area_um2,5916.24
 stitch_tile,core_area_um2,10904.9
 stitch_tile,die_area_um2,11362.6
 stitch_tile,excepted_endpoints,0
 stitch_tile,exceptions,2
-stitch_tile,hold_slack_ns,0.00484
+stitch_tile,hold_slack_ns,0.006058
 stitch_tile,period_ns,1
-stitch_tile,power_mw,17.7556
-stitch_tile,setup_slack_ns,0.034793
+stitch_tile,power_mw,17.1706
+stitch_tile,setup_slack_ns,0.050417
 stitch_tile,synth_cells,25823
 stitch_tile,timed_endpoints,44932
-stitch_tile,wire_length_um,242580
+stitch_tile,wire_length_um,271983
 stitch_top,bench_cross_request_cycles,8
 stitch_top,bench_cross_return_cycles,6
 stitch_top,bench_crossing_rate_permille,999
