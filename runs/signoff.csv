@@ -24,16 +24,16 @@ stitch_top,bench_neighbour_rate_permille,1000
 stitch_top,bench_segment_rate_permille,1000
 stitch_top,bench_workload_end_ns,3715
 stitch_top,bench_workload_start_ns,715
-stitch_top,cell_area_um2,5253.95
+stitch_top,cell_area_um2,4257.56
 stitch_top,core_area_um2,129658
 stitch_top,die_area_um2,129658
 stitch_top,excepted_endpoints,54
 stitch_top,exceptions,7
-stitch_top,hold_slack_ns,0.002321
+stitch_top,hold_slack_ns,0.002709
 stitch_top,max_delays_ns,1
 stitch_top,period_ns,1
-stitch_top,power_mw,172.021
-stitch_top,setup_slack_ns,0.003443
-stitch_top,synth_cells,11745
+stitch_top,power_mw,163.513
+stitch_top,setup_slack_ns,0.021727
+stitch_top,synth_cells,11744
 stitch_top,timed_endpoints,43613
-stitch_top,wire_length_um,1.03636e+06
+stitch_top,wire_length_um,1.0139e+06
