@@ -58,21 +58,22 @@ them over the block.
 Power and drop
 --------------
 
-Figures of the routed top's full sign-off run of 2026-12-21, 01:10 (record
-Top sign-off), and of ``make check-ir-positions`` on the same run. Power is
-at the typical corner over the peak workload's measured window (every tile
-sends a segment each cycle while serving neighbour fetches); the drop is
-static, at that power, with ideal supplies at the bump points. The power at
-SS and FF is in Integration notes, section Power.
+Figures of the release run's sign-off of the routed top (2026-12-21,
+record Sign-off from a clean checkout), and of ``make check-ir-positions``
+in the same run. Power is at the typical corner over the peak workload's
+measured window (every tile sends a segment each cycle while serving
+neighbour fetches); the drop is static, at that power, with ideal supplies
+at the bump points. The power at SS and FF is in Integration notes,
+section Power.
 
 =========================================  ===============================
 figure                                     value
 =========================================  ===============================
-power, whole block                         172.0 mW
-power, each tile (its own run, tile 0)     17.76 mW
-power, the top's own cells                 30.0 mW
-top's drop, worst, VDD / VSS               1.051% / 1.092% (share 1.8%)
-tile's own drop, VDD / VSS                 0.382% / 0.400% (share 0.6%)
+power, whole block                         163.5 mW
+power, each tile (its own run, tile 0)     17.17 mW
+power, the top's own cells                 26.1 mW
+top's drop, worst, VDD / VSS               1.036% / 1.259% (share 1.8%)
+tile's own drop, VDD / VSS                 0.376% / 0.448% (share 0.6%)
 =========================================  ===============================
 
 The drop at each tile position is the top's drop at that tile's supply
@@ -82,21 +83,21 @@ against the limit of 3% per rail (supply 0.70 V):
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 tile      origin y um  VDD, top   VDD, sum   VDD, x1.25  VSS, top   VSS, sum   VSS, x1.25
 ========  ===========  =========  =========  ==========  =========  =========  ==========
-u_tile_0  857.280      0.720%     1.103%     1.379%      1.023%     1.423%     1.778%
-u_tile_1  735.552      0.752%     1.134%     1.418%      0.972%     1.372%     1.715%
-u_tile_2  613.824      0.734%     1.116%     1.395%      0.988%     1.387%     1.734%
-u_tile_3  492.096      0.752%     1.135%     1.419%      0.979%     1.379%     1.723%
-u_tile_4  370.368      0.745%     1.127%     1.409%      0.981%     1.380%     1.725%
-u_tile_5  248.640      0.737%     1.119%     1.399%      0.985%     1.384%     1.730%
-u_tile_6  126.912      0.758%     1.141%     1.426%      0.971%     1.370%     1.713%
-u_tile_7  5.184        0.725%     1.107%     1.384%      1.019%     1.419%     1.773%
+u_tile_0  857.280      0.697%     1.073%     1.341%      0.989%     1.437%     1.797%
+u_tile_1  735.552      0.727%     1.103%     1.378%      0.940%     1.388%     1.736%
+u_tile_2  613.824      0.709%     1.085%     1.356%      0.954%     1.402%     1.753%
+u_tile_3  492.096      0.727%     1.103%     1.379%      0.946%     1.394%     1.743%
+u_tile_4  370.368      0.720%     1.096%     1.370%      0.946%     1.395%     1.744%
+u_tile_5  248.640      0.712%     1.088%     1.360%      0.950%     1.399%     1.748%
+u_tile_6  126.912      0.733%     1.108%     1.386%      0.937%     1.385%     1.732%
+u_tile_7  5.184        0.700%     1.076%     1.345%      0.983%     1.431%     1.789%
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 
-The worst position is tile 0 on VSS, 1.778% against 3%. One tile grid
-serves all eight positions: the spread between positions is 0.04 points on
+The worst position is tile 0 on VSS, 1.797% against 3%. One tile grid
+serves all eight positions: the spread between positions is 0.05 points on
 VDD and 0.07 on VSS. The worst points of the top's own drop lie in the
-spine column beside tile 4 (VDD at (123.3, 378.8) um, VSS at (106.7,
-379.1) um), not over the tiles.
+spine column beside tile 4 (VDD at (122.8, 378.8) um, VSS at (117.9,
+379.1) um), at the clock buffers of a region's tree, not over the tiles.
 
 Not covered: dynamic drop, electromigration (the kit gives no current
 limits), and the package and bump resistance, which the analysis takes as

@@ -132,22 +132,21 @@ fast corner), counted from the edge at the block's registers, must be at
 least 0 ps.
 Counted from the edge at the block's clock port, it must be at least the
 block's mean insertion delay, which the sign-off's constraints took as
-follows (clean ``make signoff`` run on commit ``ce12e9a``, record Sign-off
-from a clean checkout, run 2):
+follows (release run, record Sign-off from a clean checkout):
 
 ======  ============  ============
 corner  ``clk``       ``axi_clk``
 ======  ============  ============
-SS      626.4 ps      652.9 ps
-TT      453.8 ps      452.1 ps
-FF      353.7 ps      337.9 ps
+SS      591.1 ps      621.7 ps
+TT      427.8 ps      431.0 ps
+FF      333.7 ps      322.6 ps
 ======  ============  ============
 
 A core's clock that reaches its registers ahead of the block's registers
 counts against this, and so does any skew of the chip's tree between them.
 For an output, the block keeps the old value until the edge at its
-registers, with at least 54.8 ps to spare at FF in the same run (output
-hold at ``seg_data[50]``). A core's capturing register may need no more
+registers, with at least 7.3 ps to spare at FF on the same layout (output
+hold at ``seg_data[1119]``, timed on the sign-off's parasitics). A core's capturing register may need no more
 hold time than the wire from the block's pin and that margin give it.
 
 Scan test
@@ -174,11 +173,12 @@ pin                         during shift
 Other inputs do not reach the chains while ``scan_en`` is 1. In ``func``
 mode ``scan_en`` and ``test_mode`` must be 0.
 
-The chain lengths are those of the scan stages of the layouts in the clean
-``make signoff`` run on commit ``ce12e9a`` (the tile's ``scan_stitch.log``
-and the top's ``4_scan.log`` in the build logs), and that run's shift check
-(``make checks``) shifted a pattern through all 36 chains of the placed
-netlists and got it back after exactly these lengths.
+The chains are stitched by place after global placement and put in
+clock-leaf order once the clock tree is built, each keeping its flops. The
+lengths are those of the layouts of the release run (the tile's clock-tree
+stage and the top's scan stage in the build logs), and that run's shift
+check (``make checks``) shifted a pattern through all 36 chains of the
+routed netlists and got it back after exactly these lengths.
 
 ==========  ===========  ============  ===========================  ===============
 chains      ports        clock         flops per chain              output
@@ -199,8 +199,7 @@ cycles, 27.1 us at 100 MHz, and the shift check ran 2,842 (128 more, to
 compare the output).
 
 The same run signed off ``shift`` at SS, TT and FF with a setup slack of at
-least 4.456 ns (SS) and a hold slack of at least 2.3 ps (FF, a scan input in
-spine link 4).
+least 4.47 ns (SS) and a hold slack of at least 2.7 ps (FF).
 
 A capture cycle needs ``scan_en`` at 0 with ``test_mode`` still at 1, and
 that combination is in no mode of the sign-off, since ``func`` holds
@@ -254,19 +253,19 @@ Power
 
 The table gives the power over the peak workload's measured window (715 to
 3,715 ns of the bench run ``workload``, every tile sending a segment each
-cycle while serving its partner), on the routed layouts of the clean
-``make signoff`` run on commit ``ce12e9a``.
+cycle while serving its partner), on the routed layouts of the release run
+(record Sign-off from a clean checkout).
 
 =================  ==========  ==========  =============================
 corner             top's own   each tile   whole block (top and 8 tiles)
 =================  ==========  ==========  =============================
-SS, 0.63 V, 100 C  23.9 mW     14.11 mW    136.8 mW
-TT, 0.70 V, 25 C   30.0 mW     17.76 mW    172.0 mW
-FF, 0.77 V, 0 C    37.9 mW     22.88 mW    221.0 mW
+SS, 0.63 V, 100 C  20.9 mW     13.65 mW    130.1 mW
+TT, 0.70 V, 25 C   26.1 mW     17.17 mW    163.5 mW
+FF, 0.77 V, 0 C    32.9 mW     22.09 mW    209.6 mW
 =================  ==========  ==========  =============================
 
-The budget should take the FF figure, 221.0 mW, which is the highest.
-Leakage is below 1 mW at every corner (0.81 mW at SS).
+The budget should take the FF figure, 209.6 mW, which is the highest.
+Leakage is below 1 mW at every corner (0.74 mW at SS).
 
 The TT figures are the sign-off's own (power check of both levels). The SS
 and FF figures were measured the same way in one OpenROAD session per
@@ -278,7 +277,7 @@ clock-to-output arcs read as combinational arcs as the sign-off reads them
 at TT, and counts no power inside the tiles. Each tile's power comes from
 the tile's own session and activity (that of tile 0 in the bench run) and
 is counted eight times. Run at TT, the same sessions give the sign-off's
-figures exactly (29.98 mW and 17.76 mW), and in the SS and FF sessions
+figures exactly (26.15 mW and 17.17 mW), and in the SS and FF sessions
 every pin took its activity from the file.
 
 Views and corners
@@ -295,8 +294,8 @@ FF      0.77 V, 0 C     hold
 The chip should time the block at each corner with the block's Liberty view
 of that corner, or with the netlist and SPEF under the top's constraints.
 The sign-off checked setup and hold at all three corners in both modes.
-The margins that bind are setup at SS (+3.4 ps) and hold at FF (+2.3 ps),
-from the clean ``make signoff`` run on commit ``ce12e9a``. The Liberty
+The margins that bind are setup at SS (+21.7 ps) and hold at FF (+2.7 ps),
+from the release run. The Liberty
 views model the ``func`` mode only, because they are written under the
 ``func`` constraints. Timing of scan shift at the chip needs the netlist,
 the SPEF and the constraints of ``shift`` in the repository.
@@ -306,8 +305,8 @@ Some figures rest on an estimate or an ideal:
 * The static drop (Grid note, section Power and drop) takes ideal supplies
   at the bump points, with no bump or package resistance, and covers no
   dynamic drop. It is computed at the TT power. No drop analysis was run
-  at FF, where the current is 1.17 times that at TT (221.0 mW at 0.77 V
-  against 172.0 mW at 0.70 V).
+  at FF, where the current is 1.17 times that at TT (209.6 mW at 0.77 V
+  against 163.5 mW at 0.70 V).
 * Power comes from a simulation without cell delays, so glitch power is
   left out. Every tile is counted at the power of tile 0.
 * The kit has one set of extraction rules, so the parasitics are the same
@@ -371,23 +370,26 @@ of 40 ps between them (section Clocks) stays.
 corner  ``clk``   ``clk``   ``clk``    ``axi_clk``   ``axi_clk``   ``axi_clk``    ``clk`` minus
         min       max       mean       min           max           mean           ``axi_clk``
 ======  ========  ========  =========  ============  ============  =============  ===============
-SS      518.2     695.3     619.5      614.1         698.2         655.8          -36.3
-TT      377.0     523.6     446.3      425.1         482.9         453.9          -7.6
-FF      293.3     421.6     346.6      317.5         360.7         339.0          +7.6
+SS      485.3     635.5     564.5      583.9         664.6         624.0          -59.5
+TT      347.9     464.8     403.3      404.5         460.6         432.4          -29.1
+FF      270.7     366.1     311.4      302.6         345.0         323.5          -12.1
 ======  ========  ========  =========  ============  ============  =============  ===============
 
 All figures are in ps, for the rising edge.
 
-The figures were measured on the routed top of the clean ``make signoff``
-run on commit ``ce12e9a`` (``build/stitch_top/final.def``, the layout that
-was signed off), in one OpenROAD session per corner: the kit's LEF and the
+The figures were measured on the routed top that the release run rebuilt
+(record Sign-off from a clean checkout, release run), in one OpenROAD
+session per corner: the kit's LEF and the
 tile's LEF, the routed DEF, the kit's Liberty files of the corner and the
 tile's Liberty view of that corner, the flow's parasitics
 (``build/stitch_top/final.spef``) and the top's ``func`` constraints, with
 propagated clocks. Minimum and maximum are those that
 ``report_clock_latency -include_internal_latency`` prints, and each mean is
 the average over the top's own registers of the midpoint between early and
-late arrival. The layout will change,
-and the table is then refreshed column by column from the flow's reports
-of the same figures, ``build/stitch_top/reports/clock_latency_SS.txt``,
-``_TT.txt`` and ``_FF.txt``, with the run named here.
+late arrival. ``make top-hold-report`` prints the minimum and maximum
+again for a new layout, one corner a session.
+
+The ``axi_clk`` chain is trimmed at FF, where the crossing paths' hold is
+judged, so at SS the ``axi_clk`` registers come out later than the mean of
+``clk``. The crossing paths keep their setup slack at SS (Specification,
+section Clock distribution).

@@ -335,8 +335,10 @@ total                                               5,757
 
 Tiles 1 to 6 have a link on both sides, so each takes its response input
 through a 320-bit select, and 6 x 320 = 1,920 of the OAI22 cells are that
-select. Tiles 0 and 7 need none. The top synthesizes to 5,988 + 5,757 =
-11,745 cells.
+select. Tiles 0 and 7 need none. The top synthesized to 5,988 + 5,757 =
+11,745 cells in the clean run on commit ``ce12e9a``, which the table counts.
+In the release run it synthesizes to 11,744, since synthesis reads the
+tile's present timing view.
 
 The plan had 16,000. It counted 6,030 port buffers and 1,350 repeaters,
 clock-tree and hold buffers, which the layout adds after synthesis and the
@@ -351,27 +353,31 @@ from the old plan and still holds with room.
 Main sizes
 ~~~~~~~~~~
 
-The figures below are those of the clean ``make signoff`` run on commit
-``ce12e9a`` (record Sign-off from a clean checkout, run 2), whose tile and
-top sign-off runs wrote the values in ``runs/signoff.csv``. Placed cells
-leave out taps, fill and decaps.
+The figures below are those of the release run (record Sign-off from a
+clean checkout), whose tile and top sign-off runs hold the values in
+``runs/signoff.csv``. Placed cells leave out taps, fill and decaps.
 
 =================================  ============  ============  ===============================
 figure                             tile          top, own      from
 =================================  ============  ============  ===============================
-cells at synthesis                 25,823        11,745        size check, ``synth_cells``
+cells at synthesis                 25,823        11,744        size check, ``synth_cells``
 registers                          10,854        5,988         size check
-cells placed                       35,584        42,844        placement check
-buffers placed                     9,473         30,393        routed DEF, by cell type
-cell area                          6,374 um2     5,254 um2     ``cell_area_um2``
+cells placed                       29,781        30,405        placement check
+buffers and delay cells placed     3,619         17,830        routed DEF, by cell type
+hold cells placed                  770           1,218         ``make tile-hold-report``,
+                                                               ``make top-hold-report``
+cell area                          5,916 um2     4,258 um2     ``cell_area_um2``
 =================================  ============  ============  ===============================
 
 The tile's plan of 25,000 counted placed cells, and the tile came out
-larger at both stages. The whole design synthesizes to 8 x 25,823 + 11,745
-= 218,329 cells. The top's ``levels`` check counts 218,284, because it
-leaves out buffers and tie cells (8 x 25,818 + 11,740). Placed, it is 8 x
-35,584 + 42,844 = 327,516 cells. Of the top's placed buffers, 7,709 are hold
-buffers (record Top clock repair, run r6, the layout that was signed off).
+larger at both stages. The whole design synthesizes to 8 x 25,823 + 11,744
+= 218,328 cells. The top's ``levels`` check counts fewer, because it
+leaves out buffers and tie cells (8 x 25,818 + 11,739 = 218,283). Placed,
+it is 8 x 29,781 + 30,405 = 268,653 cells. Most of the top's placed buffers
+drive the long wires of the spine column and the west strip. The hold
+cells were 6,593 a tile and 12,098 at the top before the clock
+distribution and the chain order were designed (record Hold load and clock
+distribution, by cause).
 
 Tile outline
 ------------

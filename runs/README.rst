@@ -28,6 +28,11 @@ tile   02:35  clean make signoff PASS   +34.8     0         +4.8     0         0
 top    03:46  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
 tile   04:29  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       H
 top    05:44  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
+tile   09:17  routed, sign-off PASS     +50.4     0         +6.1     1         0    5,916       I
+top    08:28  routed, sign-off (7)      +7.4      0         -7.0     --        0    95,629 (5)  I
+top    08:50  routed, sign-off (7)      +12.7     0         -0.1     --        0    95,705 (5)  I
+top    09:17  routed, sign-off (7)      +17.1     0         +0.8     --        0    95,597 (5)  I
+top    09:28  routed, sign-off (7)      +21.7     0         +2.7     16 (4)    0    95,633 (5)  I
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -35,7 +40,8 @@ layout, timing and decks only. (3) With stand-in tile views. (4) Edges over the 
 capacity, all with free tracks. (5) Tiles included. Times are of
 2026-12-20, and from 01:10 on of 2026-12-21; the repository's history gives the
 commit of each state. (6) A scratch copy of the configuration, run on
-slack and clocks only.
+slack and clocks only. (7) The sign-off's ``slack`` check alone, with an
+``--out`` of its own.
 
 Records:
 
@@ -47,3 +53,4 @@ Records:
 * F: Top sign-off
 * G: Top clock repair on the routed layout
 * H: Sign-off from a clean checkout
+* I: Hold load and clock distribution, by cause

@@ -13,6 +13,9 @@ run    commit       started, length  exit code   result
 1      ``fca4dd9``  02:00, 108 min   0           tile and top SIGNOFF PASS, own checks pass
 2      ``ce12e9a``  03:55, 113 min   0           tile and top SIGNOFF PASS, own and floorplan
                                                  checks pass, hand-off views built
+3      ``4573693``  09:29, 140 min   0           release: tile and top SIGNOFF PASS with
+                                                 ``--release``, own and floorplan checks
+                                                 pass, hand-off views built
 =====  ===========  ===============  ==========  ========================================
 
 Between the two runs the bench gained the ``share`` run and two more
@@ -104,3 +107,74 @@ The DRC deck checks a sample of windows (36 of the tile's 120, 275 of the
 top's 1,372). Runs of the deck alone on other draws are listed in the
 README. Dynamic drop, electromigration, antennas (the kit has no rules)
 and device-level LVS (the kit has no deck) are not checked.
+
+Run 3, release 1.0
+------------------
+
+``make signoff RELEASE=1`` gives both sign-off runs ``--release``, which
+allows nothing open. It ran on the new layouts (record Hold load and clock
+distribution, by cause) from a fresh clone of ``ea02ff8`` with no build
+folder and an empty ``HOME``. During the run the clone was fast-forwarded
+to ``4573693``, before any step read what those commits changed: the scan
+check's cell models (read at the end), the pictures (read by no step) and
+the top's figures in ``runs/signoff.csv`` (read by the top's ``record``
+check). Every file that the run read is therefore that of ``4573693``, the
+release commit. Both levels' ``final.def`` and GDS came out byte for byte
+the same as those of the layouts whose checks are in the record above
+(``md5sum``).
+
+::
+
+    PASS  sdc          22 of 22 items passed, 2113 s
+    PASS  mutants      2 of 2 items passed, 2679 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stitch_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    ...
+    PASS  clocks       16 of 16 items passed, 2694 s
+    PASS  drc          3 of 3 items passed, 4590 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stitch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks that followed printed::
+
+    SCAN PASS: 4 chains over 2842 shift cycles
+    SCAN PASS: 36 chains over 2842 shift cycles
+    XPROP PASS: control outputs known at 85 edges after reset
+    pass  stitch_tile: 0 of 29781 cells SLVT (0.0%, limit 35%)
+    pass  stitch_top: 0 of 30405 cells SLVT (0.0%, limit 35%)
+    setup: flat 0.0287 ns against 0.0217 ns alone, +7.0 ps
+    hold: flat 0.0042 ns against 0.0027 ns alone, +1.5 ps
+    FLAT PASS
+    worst position 1.797% against 3%
+    IR PASS
+    pass  4 of 4 chains from scan_in to scan_out (lengths 2714 2714 2714 2712)
+
+and each bad case failed as it must (a broken tile chain, a skipped top
+flop, a reset value taken out of the rotator, an all-SLVT tile netlist, a
+cut period for flat timing, a raised tile drop, a moved pin at each level).
+The hand-off views of both levels were built last.
+
+=================================  ==========  ==========
+figure                             run 2       run 3
+=================================  ==========  ==========
+setup, tile / top (SS)             +34.8 ps /  +50.4 ps /
+                                   +3.4 ps     +21.7 ps
+hold, tile / top (FF)              +4.8 ps /   +6.1 ps /
+                                   +2.3 ps     +2.7 ps
+flat timing, setup / hold          +0.4 ps /   +28.7 ps /
+                                   +5.0 ps     +4.2 ps
+port skew, top (FF)                39.2 ps     27.1 ps
+power at the peak workload (TT)    172.0 mW    163.5 mW
+drop, worst tile position          1.778%      1.797%
+tile utilisation, routed           58.9%       54.7%
+hold cells, a tile / the top       6,593 /     770 /
+                                   12,098      1,218
+=================================  ==========  ==========
+
+Not run here: DRC beyond the windows drawn (36 of the tile's 120, 275 of
+the top's 1,372), and the checks that no tool here makes (dynamic drop,
+electromigration, antennas, device LVS).
+
