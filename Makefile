@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/tile_back.mk
 -include flow/top.mk
 -include flow/top_back.mk
+-include flow/eco.mk
 -include tests/checks.mk
 
 .PHONY: help signoff handoff

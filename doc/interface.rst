@@ -233,6 +233,10 @@ offset     name                access  reset  contents
 0x060+4c   ERRORS[c]           RW      0      bits 15:0, descriptors with a size error
                                                (saturates; a write with a strobe on
                                                byte 0 or 1 clears it, whatever the data)
+0x080      HELD_SELECT         RW      0      bits 2:0, the tile whose held cycles are counted
+0x084      HELD_CYCLES         RO      0      bits 31:0, held cycles of the selected tile
+                                               (saturates; a write with any byte strobe
+                                               clears it, whatever the data)
 =========  ==================  ======  =====  ===================================================
 
 ``STATUS`` is registered in the tile and once more in the top. Busy means that the tile
@@ -247,6 +251,60 @@ While ``ENABLE`` is 0, ``fetch_ready`` is 0 at every tile.
 
 An ``ERRORS`` counter counts every error, also on consecutive cycles. A
 write that clears it in the same cycle as an error leaves it at 1.
+
+Held-cycle count
+~~~~~~~~~~~~~~~~
+
+``HELD_SELECT`` and ``HELD_CYCLES`` are added in release 1.1. They let
+software measure how long reads of one tile wait at its watermark gate.
+``HELD_CYCLES`` counts the ``clk`` cycles in which the ``status_held``
+output of tile ``HELD_SELECT`` is 1, and stops at 0xFFFF_FFFF. Both
+registers live in the core domain, like ``ERRORS``.
+
+The count lags the tile by a fixed three cycles. The tile's
+``status_held`` is registered once in the top (``STATUS``) and once more
+beside the register block, so a 1 on the tile's ``status_held`` in cycle
+``t`` is in the count from cycle ``t+3`` on. Since ``status_held`` is itself
+registered in the tile, a read that waits at the gate in cycle ``g`` is in
+the count from cycle ``g+4``. This lag is the same for every tile. A read
+of ``HELD_CYCLES`` that the core domain serves in cycle ``s`` returns the
+held cycles of the tile's ``status_held`` up to cycle ``s-3``.
+
+A write to ``HELD_SELECT`` with a strobe on byte 0 loads bits 2:0 and
+restarts the count at 0 for the new tile. Served in cycle ``s``, it drops
+what was still on its way from the old tile, and the count then holds
+exactly the cycles from ``s`` on in which the new tile's ``status_held`` is
+1. A write to ``HELD_SELECT`` without a strobe on byte 0 changes nothing.
+Software that changes the selection therefore never reads a count that
+mixes two tiles. For example, with tile 3 held in every cycle and tile 6
+never, a write of 6 is followed by reads of 0.
+
+A write to ``HELD_CYCLES`` with any strobe set clears it, and its data is
+ignored. The held cycles that were already on their way are not lost: a
+clear served in cycle ``s`` leaves the count at the number of cycles from
+``s-2`` on in which the tile's ``status_held`` is 1. In particular a held
+cycle that reaches the count in the clearing cycle leaves it at 1, as a
+clear of ``ERRORS`` that meets an error does. A write with no strobe set
+changes nothing.
+
+==============================  =================================================
+case                            result
+==============================  =================================================
+clear and held cycle together   the count is 1 after the clear
+select write and held cycle     the held cycle is dropped, and the count is 0
+read and clear offered together the write goes first, so the read returns the
+                                held cycles counted since the clear (0 for a
+                                tile that is not held)
+read, then clear                the read returns the count before the clear
+count at 0xFFFF_FFFF            it stays there until a clear or a select write
+``rst_n`` alone                 ``HELD_SELECT`` and ``HELD_CYCLES`` return to 0,
+                                and an access while the core domain is in reset
+                                completes with SLVERR and changes nothing
+first access after ``rst_n``    served as usual: both read 0 unless tile 0 was
+                                held since the reset ended
+``axi_rst_n`` alone             the count goes on untouched, and the first access
+                                after the reset ends reads the count so far
+==============================  =================================================
 
 Configuration is taken by each descriptor as it enters the fetch
 splitter. A write during traffic therefore changes the blocks whose
