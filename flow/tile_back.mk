@@ -78,7 +78,7 @@ tile-signoff: $(TILE_BUILD)/final.def $(TILE_GDS)
 # Picture of the routed tile, cells coloured by unit, supplies hidden, committed under runs/
 tile-image-routed: $(TILE_BUILD)/final.def
 	@mkdir -p $(TILE_BUILD)/logs
-	IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/routed.png \
+	IMAGE_DEF=$< IMAGE_PNG=$(TILE_BUILD)/routed.png IMAGE_ROUTED=1 \
 	    $(PICTURE_RUN) flow/tile_image.tcl > $(TILE_BUILD)/logs/image_routed.log 2>&1 \
 	    || { tail -n 20 $(TILE_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TILE_BUILD)/routed.png -colors 32 -strip runs/stitch_tile_routed.png

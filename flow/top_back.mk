@@ -133,7 +133,7 @@ check-ir-positions-bad: $(IR_INPUTS)
 # Picture of the routed top, cells coloured by unit, grid left out, committed under runs/
 top-image-routed: $(TOP_BUILD)/final.def
 	@mkdir -p $(TOP_BUILD)/logs
-	TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png \
+	TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_DEF=$< PICTURE_PNG=$(TOP_BUILD)/routed.png PICTURE_ROUTED=1 \
 	    $(PICTURE_RUN) flow/top_picture.tcl > $(TOP_BUILD)/logs/image_routed.log 2>&1 \
 	    || { tail -n 20 $(TOP_BUILD)/logs/image_routed.log; exit 1; }
 	magick $(TOP_BUILD)/routed.png -colors 32 -strip runs/stitch_top_routed.png

@@ -44,19 +44,31 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Shape Types/Pins" visible false
 
+# On the routed top, the wiring on M6 and M7 covers the spine column and its cells, so
+# those layers are hidden. The tiles' own M6 shapes go with them, which turns their fill pink.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
+set tile_colour #a8d8e8
+set wiring {}
+if {$routed} {
+    gui::set_display_controls "Layers/M6" visible false
+    gui::set_display_controls "Layers/M7" visible false
+    set tile_colour #ef9aa4
+    set wiring {#de2160 "M5 wiring"}
+}
+
 # Legend east of the die
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-draw_legend [expr {$die_width + 4}] [expr {$die_height - 8}] 14 {
-    #a8d8e8 "tiles"
-    8 "spine"
-    1 "watermark registers"
-    0 "AXI4-Lite registers"
-    4 "reset copies"
-    2 "clock tree"
-    7 "port buffers"
-    #a0a0a4 "repair buffers"
-}
+draw_legend [expr {$die_width + 4}] [expr {$die_height - 8}] 14 [list \
+    $tile_colour "tiles" \
+    8 "spine" \
+    1 "watermark registers" \
+    0 "AXI4-Lite registers" \
+    4 "reset copies" \
+    2 "clock tree" \
+    7 "port buffers" \
+    #a0a0a4 "repair buffers" \
+    {*}$wiring]
 
 save_image -width 420 -area [list 0 0 [expr {$die_width + 110}] $die_height] $::env(PICTURE_PNG)

@@ -4,8 +4,14 @@ Layout pictures and the tile's placement density
 The four pictures under ``runs/`` show each level placed and routed, with
 the cells of each unit in their own colour and a legend to the right of the
 die. ``make tile-image tile-image-routed top-image top-image-routed`` builds
-them from the layout DEFs. Supplies and fill are hidden, and the routed
-pictures keep the signal wiring.
+them from the layout DEFs. Supplies and fill are hidden. The routed
+pictures keep the signal wiring of the lower layers and hide the top
+layers, whose long runs would cover the cells: M6 in the tile, where its
+cyan tinted every unit, and M6 and M7 at the top, where the pink of M7
+filled the spine column. The layer that is then most in view is named in
+the legend (M4 in the tile, M5 at the top). At the top, hiding M6 also hides
+the tiles' M6 shapes, so the tiles are pink in the routed picture and blue
+in the placed one.
 
 Most gates come out of synthesis unnamed (``_1234_``), and so do the
 ``remap`` gates of timing repair. Each of them takes the colour of the unit
@@ -13,16 +19,16 @@ that most of its neighbours belong to, found ring by ring out from the named
 cells over nets of at most 16 pins. Port buffers, repair buffers, the clock
 tree, taps and the cells that no ring reaches stay grey in the tile. In the
 top, the port buffers and the clock tree have colours of their own and the
-tiles keep their abstract's fill. The picture logs give the count of cells
-left grey:
+tiles keep their abstract's fill. The picture logs of the release run's
+layouts (built from commit ``4573693``) give the count of cells left grey:
 
 =================  ==============  ===============
 picture            unnamed cells   left grey
 =================  ==============  ===============
-tile, placed       14,729          41
-tile, routed       14,729          116
-top, placed        5,674           1,626
-top, routed        5,651           1,908
+tile, placed       14,708          32
+tile, routed       14,706          36
+top, placed        5,673           1,641
+top, routed        5,640           1,388
 =================  ==============  ===============
 
 In the placed tile, the response router, which holds the stitch buffers,
