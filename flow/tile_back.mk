@@ -96,3 +96,14 @@ endef
 tile-hold-report: $(TILE_BUILD)/final.def flow/report_hold_clock.tcl
 	$(foreach corner,SS TT FF,$(call tile_hold_report,$(corner)))
 	@head -n 8 $(TILE_REPORTS)/hold_clock_FF.txt
+
+# Cell density in bins over the core, placed and routed, fill left out
+.PHONY: tile-density
+tile-density: $(TILE_BUILD)/final.def flow/tile_density.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	@for stage in placed final; do \
+	    DENSITY_DB=$(TILE_BUILD)/$$stage.odb DENSITY_GRIDS='6 10' DENSITY_OUT=$(TILE_REPORTS)/density_$$stage.txt \
+	    $(PNR_RUN) flow/tile_density.tcl > $(TILE_BUILD)/logs/density_$$stage.log 2>&1 \
+	        || { tail -n 20 $(TILE_BUILD)/logs/density_$$stage.log; exit 1; }; \
+	    cat $(TILE_REPORTS)/density_$$stage.txt; \
+	done

@@ -42,47 +42,60 @@ tile's configuration registers lie in the column beside that tile.
 Placement density of the tile
 -----------------------------
 
-The placed tile leaves its corners nearly empty and packs the middle. To put
-figures on it, the cell area of the placed DEF was binned over the core
-(1.080 to 96.336 um by 1.080 to 115.560 um) in a 6 by 6 grid of bins
-15.88 um wide and 19.08 um tall. Each cell's LEF outline is clipped to the
-bins. Taps and end caps are counted, fill is not. The mean over all bins,
-53.2%, is the utilisation of the placement report. Density in percent, north
-at the top:
+Global placement is given a target density of the utilisation plus 0.02
+(0.56, in ``flow/tile_global_place.tcl``), so that the cells spread over the
+whole core. ``make tile-density`` bins the cell area of the placed and the
+routed database over the core (1.080 to 96.336 um by 1.080 to 115.560 um)
+in a 6 by 6 grid of bins 15.88 um wide and 19.08 um tall, and in a 10 by 10
+grid of 9.53 by 11.45 um bins. Each cell's outline is clipped to the bins.
+Taps and end caps are counted, fill is not, so the mean over all bins is the
+utilisation of the placement report. The figures below are those of the
+release run's layouts (built from commit ``4573693``).
+
+Density of the placed tile in percent, 6 by 6 bins, north at the top:
 
 ======  ======  ======  ======  ======  ======
- 32.3    52.9    52.5    52.9    33.0     6.5
- 61.1    63.8    62.2    62.1    64.0    42.1
- 58.1    60.1    59.1    58.0    61.4    68.0
- 66.3    63.6    62.4    59.4    59.7    64.0
- 59.4    63.9    63.0    62.5    63.1    68.0
- 16.3    49.0    52.3    55.5    29.6     8.5
+ 42.1    54.9    54.2    53.2    51.0    33.4
+ 57.0    55.6    55.5    55.1    56.3    56.7
+ 55.2    53.6    52.7    49.5    55.6    61.1
+ 58.0    56.0    55.2    55.1    52.9    58.4
+ 59.0    56.1    53.7    55.7    56.1    59.2
+ 35.5    52.6    55.4    53.2    54.7    38.4
 ======  ======  ======  ======  ======  ======
 
-The same count on the routed DEF (hold buffers and clock tree added, fill
-left out):
+The same count on the placed and the routed tile of that run (the routed
+one adds the clock tree and the hold cells, and leaves out fill):
 
 ===============================  ==================  ==================
 6 by 6 bins                      placed              routed
 ===============================  ==================  ==================
-mean                             53.2%               58.9%
-lowest bin                       6.5% (north-east)   9.2% (north-east)
-highest bin                      68.0% (east edge)   73.5%
-inner 16 bins                    58.0 to 64.0%,      61.3 to 73.5%,
-                                 mean 61.8%          mean 67.6%
-20 edge bins                     mean 46.4%          mean 51.8%
-corners SW, SE, NW, NE           16.3, 8.5, 32.3,    18.8, 10.9, 36.4,
-                                 6.5%                9.2%
+mean                             53.3%               54.7%
+lowest bin                       33.4% (north-east)  33.9% (north-east)
+highest bin                      61.1% (east edge)   61.7% (east edge)
+inner 16 bins                    49.5 to 56.3%,      50.6 to 58.5%,
+                                 mean 54.7%          mean 56.2%
+20 edge bins                     mean 52.1%          mean 53.4%
+corners SW, SE, NW, NE           35.5, 38.4, 42.1,   37.1, 38.8, 43.5,
+                                 33.4%               33.9%
 ===============================  ==================  ==================
 
-The mean meets the 54% target, but the inner bins of the placed tile run 4
-to 10 points above it and the corners 22 to 48 points below. The inner bins
-sit close to the target density that global placement is given, 0.64 (the
-utilisation plus 0.1, in ``flow/tile_global_place.tcl``). The highest bins lie
-on the east and west edges at the height of the control band and the lanes,
-where the port buffers are. A 10 by 10 grid (9.53 by 11.45 um bins) gives a
-lowest bin of 0.2% in the south-east corner and a highest of 72.0% on the
-east edge, with the same mean. The placement settings were not changed.
+The inner bins of the placed tile lie within 5 points of the mean, near
+the target density of 0.56. The highest bin lies on the east edge at
+mid-height, beside the control band, and the corners stay 11 to 20 points
+below the mean. The 10 by 10 grid
+shows the corners more sharply:
 
-The binning was done with a short script outside the flow, so these figures
-are not rechecked by any make target.
+===============================  ==================  ==================
+10 by 10 bins                    placed              routed
+===============================  ==================  ==================
+mean                             53.3%               54.7%
+lowest bin                       13.2% (north-east)  13.8% (north-east)
+highest bin                      65.7% (east edge)   66.0% (east edge)
+inner 64 bins                    42.3 to 57.6%,      43.1 to 60.9%,
+                                 mean 54.8%          mean 56.3%
+36 edge bins                     mean 50.6%          mean 51.7%
+===============================  ==================  ==================
+
+Before the change to 0.56, global placement was given 0.64 (the utilisation
+plus 0.1). On that earlier layout the inner bins of the placed tile ran at
+58.0 to 64.0% and the north-east corner was down to 6.5%.
