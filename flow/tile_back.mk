@@ -97,6 +97,36 @@ tile-hold-report: $(TILE_BUILD)/final.def flow/report_hold_clock.tcl
 	$(foreach corner,SS TT FF,$(call tile_hold_report,$(corner)))
 	@head -n 8 $(TILE_REPORTS)/hold_clock_FF.txt
 
+# Placed cells by class, from the instance names and masters of a final database
+# cell_classes LEVEL, database, synthesis netlist, report, log
+define cell_classes
+	REPORT_LEVEL=$(1) REPORT_DB=$(2) REPORT_SYNTH=$(3) REPORT_OUT=$(4) \
+	    $(PNR_RUN) flow/report_cell_classes.tcl > $(5) 2>&1
+endef
+
+# The bad case reads a copy of the synthesis netlist without its unnamed gates, which then fall
+# in no class, so the report must fail.
+# cell_classes_bad LEVEL, synthesis netlist, copy, database, log
+define cell_classes_bad
+	@grep -v -E '^  [A-Za-z0-9_]+ _[0-9]+_ \($$' $(2) > $(3)
+	@if $(call cell_classes,$(1),$(4),$(3),$(3:.v=.txt),$(5)); then \
+	    echo "the report passed a netlist without its unnamed gates"; exit 1; fi
+	@grep -m 3 '^no class' $(5)
+	@grep '^FAIL' $(5)
+	@echo "the report failed on the gates in no class, as it must"
+endef
+
+.PHONY: tile-cell-classes tile-cell-classes-bad
+tile-cell-classes: $(TILE_BUILD)/final.def flow/report_cell_classes.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	@$(call cell_classes,tile,$(TILE_BUILD)/final.odb,$(TILE_BUILD)/synth.v,$(TILE_REPORTS)/cell_classes.txt,$(TILE_BUILD)/logs/cell_classes.log) \
+	    || { tail -n 20 $(TILE_BUILD)/logs/cell_classes.log; exit 1; }
+	@grep -v -e '^read ' -e '^generated-by' $(TILE_BUILD)/logs/cell_classes.log
+
+tile-cell-classes-bad: $(TILE_BUILD)/final.def flow/report_cell_classes.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	$(call cell_classes_bad,tile,$(TILE_BUILD)/synth.v,$(TILE_BUILD)/synth_gate_missing.v,$(TILE_BUILD)/final.odb,$(TILE_BUILD)/logs/cell_classes_bad.log)
+
 # Cell density in bins over the core, placed and routed, fill left out
 .PHONY: tile-density
 tile-density: $(TILE_BUILD)/final.def flow/tile_density.tcl

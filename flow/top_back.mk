@@ -166,3 +166,15 @@ endef
 top-hold-report: $(TOP_BUILD)/final.def flow/report_hold_clock.tcl
 	$(foreach corner,SS TT FF,$(call top_hold_report,$(corner)))
 	@head -n 10 $(TOP_REPORTS)/hold_clock_FF.txt
+
+# Placed cells by class on the routed top, tiles apart
+.PHONY: top-cell-classes top-cell-classes-bad
+top-cell-classes: $(TOP_BUILD)/final.def flow/report_cell_classes.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	@$(call cell_classes,top,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/synth.v,$(TOP_REPORTS)/cell_classes.txt,$(TOP_BUILD)/logs/cell_classes.log) \
+	    || { tail -n 20 $(TOP_BUILD)/logs/cell_classes.log; exit 1; }
+	@grep -v -e '^read ' -e '^generated-by' -e INFO $(TOP_BUILD)/logs/cell_classes.log
+
+top-cell-classes-bad: $(TOP_BUILD)/final.def flow/report_cell_classes.tcl
+	@mkdir -p $(TOP_BUILD)/logs
+	$(call cell_classes_bad,top,$(TOP_BUILD)/synth.v,$(TOP_BUILD)/synth_gate_missing.v,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/logs/cell_classes_bad.log)
