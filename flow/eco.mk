@@ -22,3 +22,112 @@ eco-patch:
 	@cd $(ECO_WORK) && { diff -ruN a/rtl b/rtl; diff -ruN a/tb b/tb; } \
 	    | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' > $(CURDIR)/$(ECO_PATCH); test -s $(CURDIR)/$(ECO_PATCH)
 	@grep -c '^+++ ' $(ECO_PATCH) | sed 's/$$/ files in the patch/'
+
+# Synthesis of the patched top, which the ECO is proved against
+ECO_FILELIST := $(ECO_BUILD)/files.f
+$(ECO_FILELIST): $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@cd $(ECO_SRC) && awk '/^-f /{while ((getline line < $$2) > 0) print line; next} {print}' rtl/top.f \
+	    | grep -v -e '^\s*$$' -e '^\s*#' -e '^\s*//' | sed 's#^#$(ECO_SRC)/#' > $(CURDIR)/$@
+
+define eco_synth
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/$(1)
+	@echo "eco: synthesis of $(1)"
+	@SYNTH_TOP=$(1) SYNTH_FILELIST=$(2) SYNTH_LIBS='$(ASAP7_LIBS_SS)' \
+	SYNTH_EXTRA_LIBS=$(TOP_TILE_VIEWS)/stitch_tile_SS.lib SYNTH_BLACKBOX=stitch_tile \
+	SYNTH_DONT_USE='$(ASAP7_DONT_USE)' SYNTH_SDC=$(3) SYNTH_OUT=$@ \
+	SYNTH_REPORTS=$(ECO_BUILD)/reports/$(1) SYNTH_STAGES=$(ECO_BUILD)/synth_stages_$(1) SYNTH_THREADS=$(TOP_THREADS) \
+	$(SYNTH_RUN) > $(ECO_BUILD)/logs/synth_$(1).log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/synth_$(1).log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack)' $(ECO_BUILD)/reports/$(1)/synth_results.txt
+endef
+
+$(ECO_BUILD)/synth.v: $(ECO_FILELIST) tools/synth.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)/stitch_tile_SS.lib
+	$(call eco_synth,stitch_top,$(ECO_FILELIST),$(TOP_SDC))
+
+# The new logic alone: these netlists are what the ECO adds to the released top
+.SECONDARY: $(ECO_BUILD)/held_counter.f $(ECO_BUILD)/held_address.f
+$(ECO_BUILD)/%.f: $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	@echo $(ECO_SRC)/rtl/top/$*.sv > $@
+$(ECO_BUILD)/%.v: $(ECO_BUILD)/%.f tools/synth.tcl constraints/eco/%.sdc
+	$(call eco_synth,$*,$<,constraints/eco/$*.sdc)
+
+.PHONY: eco-synth eco-modules
+eco-synth: $(ECO_BUILD)/synth.v
+eco-modules: $(ECO_BUILD)/held_counter.v $(ECO_BUILD)/held_address.v
+
+# Scratch: a layout script on the ECO's environment (make eco-tcl SCRIPT=file.tcl)
+eco-tcl:
+	$(ECO_ENV) $(PNR_RUN) $(SCRIPT)
+
+# ECO stages, each from the database of the one before
+ECO_START := $(TOP_BUILD)/final.odb
+ECO_ENV = $(TOP_BACK_ENV) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
+
+define eco_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOP_TILE_VIEWS) $(ASAP7_LIBS_SS) $(ASAP7_LIBS_FF)'; sha256sum $^; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@echo "eco: $(1)"
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(PNR_RUN) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/run_times.txt
+endef
+
+ECO_SETUP := flow/eco_setup.tcl flow/top_back_setup.tcl $(TOP_SDC) $(TOP_TILE_VIEW_FILES)
+
+$(ECO_BUILD)/eco_1_netlist.stamp: $(ECO_START) $(ECO_BUILD)/held_counter.v $(ECO_BUILD)/held_address.v flow/eco_netlist.tcl $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/eco_1_netlist.odb: $(ECO_BUILD)/eco_1_netlist.stamp
+	$(call eco_stage,eco_netlist)
+eco-netlist: $(ECO_BUILD)/eco_1_netlist.odb
+.PHONY: eco-netlist
+
+$(ECO_BUILD)/eco_2_place.stamp: $(ECO_BUILD)/eco_1_netlist.odb flow/eco_place.tcl $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/eco_2_place.odb: $(ECO_BUILD)/eco_2_place.stamp
+	$(call eco_stage,eco_place)
+eco-place: $(ECO_BUILD)/eco_2_place.odb
+.PHONY: eco-place
+
+$(ECO_BUILD)/eco_3_clock.stamp: $(ECO_BUILD)/eco_2_place.odb flow/eco_clock_scan.tcl flow/scan_order.tcl $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/eco_3_clock.odb: $(ECO_BUILD)/eco_3_clock.stamp
+	$(call eco_stage,eco_clock_scan)
+eco-clock: $(ECO_BUILD)/eco_3_clock.odb
+.PHONY: eco-clock
+
+$(ECO_BUILD)/eco_4_route.stamp: $(ECO_BUILD)/eco_3_clock.odb flow/eco_route.tcl $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/eco_4_route.odb: $(ECO_BUILD)/eco_4_route.stamp
+	$(call eco_stage,eco_route)
+
+$(ECO_BUILD)/eco_5_repair.stamp: $(ECO_BUILD)/eco_4_route.odb flow/eco_repair.tcl flow/top_clock_balance.tcl flow/via_resistance.tcl $(TOP_ROUTED_REPAIR) $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/eco_5_repair.odb: $(ECO_BUILD)/eco_5_repair.stamp
+	$(call eco_stage,eco_repair)
+
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_5_repair.odb flow/eco_finish.tcl flow/top_clock_balance.tcl flow/via_resistance.tcl $(ECO_SETUP)
+	$(eco_stamp)
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/final.stamp
+	$(call eco_stage,eco_finish)
+	@cat $(ECO_BUILD)/reports/eco_final_summary.txt
+
+# GDS of the ECO top, merged as the released top's is
+$(ECO_BUILD)/stitch_top.gds: $(ECO_BUILD)/final.def flow/top_gds.py $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/stitch_tile.lef
+	@echo "eco: gds"
+	@$(KLAYOUT) -zz -r flow/top_gds.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ \
+	    -rd tile_gds=$(TOP_TILE_GDS) -rd tile_lef=$(TOP_TILE_VIEWS)/stitch_tile.lef \
+	    > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/logs/gds.log
+
+.PHONY: eco-route eco-repair eco-final eco-gds
+eco-route: $(ECO_BUILD)/eco_4_route.odb
+eco-repair: $(ECO_BUILD)/eco_5_repair.odb
+eco-final: $(ECO_BUILD)/final.def
+eco-gds: $(ECO_BUILD)/stitch_top.gds

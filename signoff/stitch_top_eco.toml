@@ -25,12 +25,35 @@ synth = "build/stitch_top_eco/synth.v"
 def = "build/stitch_top_eco/final.def"
 gds = "build/stitch_top_eco/stitch_top.gds"
 
-# The ECO starts from the released routed top that make top-gds builds
+# The ECO starts from the released routed top that make top-gds builds, read from its DEF
 [frozen]
-start = "build/stitch_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is removed only under the new cells and put back after routing"
+start = "build/stitch_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_clk_leaf", "u_axi_regs.u_register_file.u_held_counter.*"]
+reason = "the new flops and their leaf buffer join the clk tree of the register file's region; the new cells take the place of fill, which placement does not compare, and the fill goes back in after routing"
+
+# The ECO's own targets, from the size estimate of the held-cycle count in the
+# specification: about 330 cells (400 to 500 in the plan), no released cell
+# moved, removed or resized, and its own nets with about 80 released ones rerouted
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
 
 [[macro]]
 name = "stitch_tile"
