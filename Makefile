@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/top_back.mk
 -include flow/eco.mk
 -include tests/checks.mk
+-include tests/eco_bench.mk
 
 .PHONY: help signoff handoff
 help:
