@@ -582,7 +582,7 @@ diff -ruN a/tb/stitch_tb.sv b/tb/stitch_tb.sv
      int base;
      int burst_start;
      int burst_done;
-@@ -2464,6 +2510,489 @@
+@@ -2464,6 +2510,505 @@
      ready_percent[5] = 100;
      drain(1000);
      final_register_check();
@@ -836,6 +836,22 @@ diff -ruN a/tb/stitch_tb.sv b/tb/stitch_tb.sv
 +      held_check($sformatf("after a select write with strobes %b", 4'(strobe)));
 +    end
 +
++    // writes to the other core-domain registers leave both
++    wait_cycles(40);
++    reg_write(ADDR_CTRL, 32'hFFFF_FFFD, 4'hF);
++    held_select_check();
++    held_check("after a write to CTRL");
++    reg_write(ADDR_PIC_SIZE, shadow_pic_size | 32'hE000_E000, 4'hF);
++    held_select_check();
++    held_check("after a write to PIC_SIZE");
++    for (int c = 0; c < CORES; c++) begin
++      reg_write(ADDR_STRIPE_FIRST + 12'(4 * c), shadow_stripe[c] | 32'hFFFF_E000, 4'hF);
++      reg_write(ADDR_STATUS + 12'(4 * c), 32'hFFFF_FFFC, 4'hF);
++      reg_write(ADDR_ERRORS + 12'(4 * c), 32'hFFFF_FFFC, 4'h1);
++      held_select_check();
++      held_check($sformatf("after writes to the registers of tile %0d", c));
++    end
++
 +    // read and clear offered together: the write goes first
 +    begin
 +      logic [1:0] resp_write;
@@ -1072,7 +1088,7 @@ diff -ruN a/tb/stitch_tb.sv b/tb/stitch_tb.sv
    endtask
  
    //--------------------------------------------------------------------------
-@@ -2530,6 +3059,16 @@
+@@ -2530,6 +3075,16 @@
      return_latency_count = 0;
      core_low_edges = 0;
      core_high_edges = 0;
@@ -1089,7 +1105,7 @@ diff -ruN a/tb/stitch_tb.sv b/tb/stitch_tb.sv
      core_judge = 0;
      axi_low_edges = 0;
      axi_high_edges = 0;
-@@ -2562,6 +3101,7 @@
+@@ -2562,6 +3117,7 @@
        segments_seen[c] = 0;
        blocks_accepted[c] = 0;
        first_segment_cycle[c] = 0;
@@ -1097,7 +1113,7 @@ diff -ruN a/tb/stitch_tb.sv b/tb/stitch_tb.sv
        last_segment_cycle[c] = 0;
        error_count[c] = 0;
        error_count_known[c] = 1;
-@@ -2611,6 +3151,9 @@
+@@ -2611,6 +3167,9 @@
        "corereset": run_core_reset();
        "axireset": run_axi_reset();
        "registers": run_registers();
