@@ -66,7 +66,15 @@ foreach chain $chains {
     }
 }
 lassign $best chain from to length
+# The new flops' scan enable gets a buffer of its own, since the 37 extra
+# loads took the enable net past the slew limit
 set se_net [[$from findITerm SE] getNet]
+set se_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_scan_enable]
+[$se_buffer findITerm A] connect $se_net
+set se_branch [odb::dbNet_create $block eco_scan_enable_net]
+[$se_buffer findITerm Y] connect $se_branch
+take_room $se_buffer $cx $cy
+add_touched [list [$se_net getName] eco_scan_enable_net]
 set si_pin [$to findITerm SI]
 set previous [$si_pin getNet]
 set order {}
@@ -88,17 +96,22 @@ while {[llength $left]} {
     lassign [inst_centre $flop] lx ly
 }
 foreach flop $order {
-    [$flop findITerm SE] connect $se_net
+    [$flop findITerm SE] connect $se_branch
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
 }
 $si_pin disconnect
 $si_pin connect $previous
-add_touched [list [$previous getName] [[$si_pin getNet] getName] [$se_net getName]]
+add_touched [list [$previous getName] [[$si_pin getNet] getName]]
 lassign $chain in_name out_name
 set new_length [llength [trace_chain $in_name $out_name]]
 if {$new_length != $length + [llength $flops]} { error "chain $in_name has $new_length flops, not [expr {$length + [llength $flops]}]" }
 puts "scan: [llength $flops] flops into the chain from $in_name, after [$from getName], now $new_length flops"
+
+# Every chain of the top's own, as the scan check reads them
+for {set chain 32} {$chain <= 35} {incr chain} {
+    puts "scan: chain $chain, [llength [trace_chain "scan_in\[$chain\]" "scan_out\[$chain\]"]] flops"
+}
 
 check_placement -verbose
 global_connect

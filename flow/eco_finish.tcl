@@ -34,10 +34,10 @@ set new_pins [get_pins -hierarchical -filter "full_name =~ eco_* || full_name =~
 report_checks -path_delay max -through $new_pins -group_path_count 5 -digits 1 > $reports/eco_final_new_setup.txt
 report_checks -path_delay min -through $new_pins -group_path_count 5 -digits 1 > $reports/eco_final_new_hold.txt
 report_clock_skew -digits 1 > $reports/eco_final_skew.txt
-report_worst_slack -max -digits 1 > $reports/eco_final_summary.txt
-report_worst_slack -min -digits 1 >> $reports/eco_final_summary.txt
-report_tns -digits 1 >> $reports/eco_final_summary.txt
-report_design_area >> $reports/eco_final_summary.txt
+report_worst_slack -max -digits 1 > $reports/8_final_summary.txt
+report_worst_slack -min -digits 1 >> $reports/8_final_summary.txt
+report_tns -digits 1 >> $reports/8_final_summary.txt
+report_design_area >> $reports/8_final_summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_final_electrical.txt
 set out [open $reports/eco_final_crossing.txt w]
 puts $out [crossing_report]

@@ -72,26 +72,54 @@ proc register_value {name} {
     return $net
 }
 
-# The loads of a register's QN net other than scan inputs and the ECO's own
-proc logic_loads {flop} {
+# Whether a pin's cell reaches a flop's own D pin through a few gates
+proc feeds_own_d {iterm flop} {
+    set target [$flop findITerm D]
+    set insts [list [$iterm getInst]]
+    for {set level 0} {$level < 4} {incr level} {
+        set next {}
+        foreach inst $insts {
+            if {[[$inst getMaster] isSequential]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                foreach load [[$out getNet] getITerms] {
+                    if {$load eq $target} { return 1 }
+                    if {[$load isInputSignal]} { lappend next [$load getInst] }
+                }
+            }
+        }
+        set insts [lsort -unique $next]
+    }
+    return 0
+}
+
+# The loads of a register's value that the decode reads, each with the
+# polarity it expects (0 for QN, 1 for Q). Scan inputs, the ECO's own cells
+# and the register's own hold path keep the raw value. A buffer or inverter
+# that feeds both the hold path and the decode is looked through, and its
+# decode loads are taken one by one.
+proc is_plain {inst} {
+    string match {[BI][UN][FV]*} [[$inst getMaster] getName]
+}
+proc logic_loads {flop {net ""} {polarity 0}} {
+    if {$net eq ""} { set net [[$flop findITerm QN] getNet] }
     set loads {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} continue
         if {[string match eco_* [$inst getName]]} continue
-        if {[string match {[BI][UN][FV]*} [[$inst getMaster] getName]]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal]} {
-                    foreach next [[$out getNet] getITerms] {
-                        if {[$next isInputSignal] && [[$next getMTerm] getName] eq "SI"} {
-                            error "[$flop getName]: a buffer on QN also feeds a scan input"
-                        }
-                    }
-                }
-            }
+        if {![feeds_own_d $iterm $flop]} {
+            lappend loads [list $iterm $polarity]
+            continue
         }
-        lappend loads $iterm
+        if {![is_plain $inst]} {
+            puts "[$flop getName]: [$inst getName] keeps the raw value for the register's own hold"
+            continue
+        }
+        set out [lindex [lmap pin [$inst getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]
+        set next [expr {[string match INV* [[$inst getMaster] getName]] ? 1 - $polarity : $polarity}]
+        lappend loads {*}[logic_loads $flop [$out getNet] $next]
     }
     return $loads
 }
@@ -140,9 +168,22 @@ proc add_module {path prefix flop_prefix bindings} {
                 $inst setLocation [eco_um $x] [eco_um $y]
                 $inst setPlacementStatus PLACED
                 lappend ::touched [[[$flop findITerm QN] getNet] getName]
-                foreach load [logic_loads $flop] {
+                set inverted_loads 0
+                foreach pair [logic_loads $flop] {
+                    lassign $pair load polarity
+                    lappend ::touched [[$load getNet] getName]
                     $load disconnect
-                    $load connect $inverted
+                    if {$polarity} {
+                        $load connect $net
+                    } else {
+                        $load connect $inverted
+                        incr inverted_loads
+                    }
+                    puts "[$flop getName]: [[$load getInst] getName].[[$load getMTerm] getName] reads the decode's view"
+                }
+                if {!$inverted_loads} {
+                    odb::dbInst_destroy $inst
+                    odb::dbNet_destroy $inverted
                 }
                 dict set nets $port $net
             }

@@ -10,6 +10,7 @@ related_clocks = [["axi_clk", "clk"]]
 # The routed tile's views, which the top is built with; make passes the same folder
 [vars]
 tile_views = "build/stitch_tile/final_views"
+eco_build = "build/stitch_top_eco"
 
 [[mode]]
 name = "func"
@@ -21,9 +22,9 @@ sdc = ["constraints/stitch_top/shift.sdc"]
 
 # The patched RTL, synthesised, and the ECO's layout
 [files]
-synth = "build/stitch_top_eco/synth.v"
-def = "build/stitch_top_eco/final.def"
-gds = "build/stitch_top_eco/stitch_top.gds"
+synth = "$eco_build/synth.v"
+def = "$eco_build/final.def"
+gds = "$eco_build/stitch_top.gds"
 
 # The ECO starts from the released routed top that make top-gds builds, read from its DEF
 [frozen]
