@@ -116,7 +116,7 @@ $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_5_repair.odb flow/eco_finish.tcl flow
 	$(eco_stamp)
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.stamp
 	$(call eco_stage,eco_finish)
-	@cat $(ECO_BUILD)/reports/eco_final_summary.txt
+	@cat $(ECO_BUILD)/reports/8_final_summary.txt
 
 # GDS of the ECO top, merged as the released top's is
 $(ECO_BUILD)/stitch_top.gds: $(ECO_BUILD)/final.def flow/top_gds.py $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/stitch_tile.lef
@@ -131,3 +131,84 @@ eco-route: $(ECO_BUILD)/eco_4_route.odb
 eco-repair: $(ECO_BUILD)/eco_5_repair.odb
 eco-final: $(ECO_BUILD)/final.def
 eco-gds: $(ECO_BUILD)/stitch_top.gds
+
+# Full sign-off of the ECO top. Its levels check reads the tile's own run, as the top's does.
+ECO_SIGNOFF := $(ECO_BUILD)/signoff
+.PHONY: eco-signoff eco-checks
+eco-signoff: $(ECO_BUILD)/final.def $(ECO_BUILD)/stitch_top.gds $(ECO_BUILD)/synth.v
+	signoff run signoff/stitch_top_eco.toml --out $(ECO_SIGNOFF) $(SIGNOFF_FLAGS)
+
+# The project's own checks on the ECO top, each with its bad case
+ECO_CHECKS_BUILD := $(BUILD)/checks_eco
+ECO_CHECK_VARS := CHECKS_BUILD=$(ECO_CHECKS_BUILD) CHECK_TOP_DB=$(ECO_BUILD)/final.odb \
+    CHECK_TOP_SCAN_LOG=$(ECO_BUILD)/logs/eco_clock_scan.log
+eco-checks: eco-check-scan eco-check-xprop eco-check-flat eco-check-ir-positions eco-check-floorplan
+
+.PHONY: eco-check-scan eco-check-xprop eco-check-flat eco-check-ir-positions eco-check-floorplan
+eco-check-scan: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory check-scan-top check-scan-top-bad $(ECO_CHECK_VARS)
+
+# Four-state reset run of the patched RTL, and its bad case
+eco-check-xprop: $(ECO_FILELIST) tests/xprop/xprop_tb.sv
+	$(call check_run,xprop_eco,$(CHECK_SIM_RTL) xprop_tb -f $(ECO_FILELIST) $(addprefix -v ,$(CHECK_KIT_MODELS)) tests/xprop/xprop_tb.sv)
+	@mkdir -p $(ECO_CHECKS_BUILD)/xprop_bad
+	@sed "/^ *port_valid *<= *1'b0;/d" $(ECO_SRC)/rtl/tile/segment_rotator.sv > $(ECO_CHECKS_BUILD)/xprop_bad/segment_rotator.sv
+	@sed 's|^$(ECO_SRC)/rtl/tile/segment_rotator.sv$$|$(ECO_CHECKS_BUILD)/xprop_bad/segment_rotator.sv|' $(ECO_FILELIST) \
+	    > $(ECO_CHECKS_BUILD)/xprop_bad/files.f
+	@grep -q xprop_bad/segment_rotator.sv $(ECO_CHECKS_BUILD)/xprop_bad/files.f
+	$(call check_bad,xprop_eco_bad,$(CHECK_SIM_RTL) xprop_tb -f $(ECO_CHECKS_BUILD)/xprop_bad/files.f \
+	    $(addprefix -v ,$(CHECK_KIT_MODELS)) tests/xprop/xprop_tb.sv,seg_valid\[[0-9]+\] is x)
+
+# Flat timing of the ECO top with the released tile, against the ECO's own sign-off run
+ECO_FLAT := $(ECO_BUILD)/flat
+eco-check-flat: $(ECO_BUILD)/final.def
+	$(call flat_sdc,$(TOP_SDC),$(ECO_FLAT)/func.sdc)
+	$(MAKE) --no-print-directory eco-flat-run FLAT_DIR=$(ECO_FLAT)
+	python3 tests/flat/compare.py $(ECO_FLAT) $(ECO_SIGNOFF)/report.json $(ECO_BUILD)/reports/8_final_summary.txt
+	$(call flat_sdc,$(TOP_SDC),$(ECO_FLAT)_bad/func.sdc)
+	@sed -i 's/-name clk -period 1000/-name clk -period 800/' $(ECO_FLAT)_bad/func.sdc
+	@grep -q -- '-period 800' $(ECO_FLAT)_bad/func.sdc
+	$(MAKE) --no-print-directory eco-flat-run FLAT_DIR=$(ECO_FLAT)_bad
+	@if python3 tests/flat/compare.py $(ECO_FLAT)_bad $(ECO_SIGNOFF)/report.json $(ECO_BUILD)/reports/8_final_summary.txt \
+	        > $(ECO_FLAT)_bad/report.txt; then \
+	    cat $(ECO_FLAT)_bad/report.txt; echo "flat check passed an 800 ps clock"; exit 1; fi
+	@echo "flat check failed on the cut period, as it must"
+
+.PHONY: eco-flat-run
+eco-flat-run:
+	$(call flat_run,$(FLAT_DIR),$(FLAT_DIR)/func.sdc)
+eco-flat-run: TOP_BUILD := $(ECO_BUILD)
+
+# Drop at each tile position, from the ECO's sign-off run and the tile's own
+eco-check-ir-positions: $(ECO_BUILD)/final.def
+	python3 tests/ir/ir_positions.py --top $(ECO_SIGNOFF) --tile-report $(IR_TILE_REPORT) --def $(ECO_BUILD)/final.def
+	@mkdir -p $(ECO_BUILD)/ir_bad
+	@python3 tests/ir/raise_tile_drop.py $(IR_TILE_REPORT) $(ECO_BUILD)/ir_bad/tile_report.json 2.5
+	@if python3 tests/ir/ir_positions.py --top $(ECO_SIGNOFF) --tile-report $(ECO_BUILD)/ir_bad/tile_report.json \
+	        --def $(ECO_BUILD)/final.def > $(ECO_BUILD)/ir_bad/report.txt; then \
+	    cat $(ECO_BUILD)/ir_bad/report.txt; echo "drop check passed a tile drop of 2.5%"; exit 1; fi
+	@echo "drop check failed on the raised tile drop, as it must"
+
+# Floorplan targets on the ECO's final DEF, and the bad case of a moved core pin
+eco-check-floorplan: $(ECO_BUILD)/final.def
+	CHECK_DEF=$(ECO_BUILD)/final.def $(TOP_ENV) $(PNR_RUN) flow/check_top_floorplan.tcl 2>&1 \
+	    | grep -v -e '^read ' -e '^generated-by' -e INFO; exit $${PIPESTATUS[0]}
+	tclsh flow/tile_move_pin.tcl $(ECO_BUILD)/final.def $(ECO_BUILD)/pin_moved.def 'seg_data[645]'
+	@if CHECK_DEF=$(ECO_BUILD)/pin_moved.def $(TOP_ENV) $(PNR_RUN) flow/check_top_floorplan.tcl > $(ECO_BUILD)/logs/check_bad.log 2>&1; then \
+	    echo "check passed a DEF with a moved pin"; exit 1; fi
+	@grep -F 'seg_data[645] at' $(ECO_BUILD)/logs/check_bad.log
+	@echo "check failed on the moved pin, as it must"
+
+# Hand-off views of the ECO top, one corner a session, as the released top's
+ECO_VIEWS := $(ECO_BUILD)/views
+$(ECO_VIEWS)/views.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+$(ECO_VIEWS)/stitch_top_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/views.sdc flow/top_views.tcl flow/via_resistance.tcl
+	@echo "eco: views at $*"
+	@$(TOP_ENV) TOP_BUILD=$(ECO_BUILD) TOP_VIEWS=$(ECO_VIEWS) TOP_CORNER=$* TOP_LIBS='$(ASAP7_LIBS_$*)' \
+	    $(PNR_RUN) flow/top_views.tcl > $(ECO_BUILD)/logs/views_$*.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/logs/views_$*.log; exit 1; }
+$(ECO_VIEWS)/stitch_top.lef: $(ECO_VIEWS)/stitch_top_SS.lib
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)/stitch_top.lef $(ECO_VIEWS)/stitch_top_TT.lib $(ECO_VIEWS)/stitch_top_FF.lib $(ECO_BUILD)/stitch_top.gds
