@@ -267,3 +267,98 @@ here in the same form.
 
 A later change to the architecture is reviewed the same way before it is
 built, and its rows are added here.
+
+Release 1.1: held-cycle count
+-----------------------------
+
+The held-cycle count was reviewed as an ECO of the released top, against
+the requirements and the plan, before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The held bits cross the column unbuffered. Tile 7's ``STATUS``
+       register lies about 700 um from the register block, and with new
+       cells only at the north end and the released cells locked, its flop
+       drives the whole wire: about 570 ps of slew and over 860 ps of path
+       at SS against about 925 ps.
+     - Each held bit gets an inverter beside its ``STATUS`` register and a
+       repeater about every 90 um up the column, in place of fill, 27 in
+       all, on a line clear of the ``clk`` trunk.
+     - The ECO's routed timing and the sign-off ``slack`` and
+       ``electrical`` checks at SS and FF. The worst paths through the new
+       logic are in the ECO record.
+   * - E2
+     - high
+     - Taking the changed registers' fan-in cones by name takes in the
+       whole AXI read multiplexer, since the read-data register changes.
+       Its released repeaters have no match in the new synthesis and are
+       deleted, the readback nets lose their buffers, released cells are
+       removed, and the patch grows to about 1,000 cells.
+     - The ECO is the logic difference only. The new logic is two modules
+       synthesised on their own, the counter with one merge per bit into
+       the read-data register's D input and the address view at four
+       address bits. The released read multiplexer and decoder stay.
+     - ``frozen`` with placement kept and no released cell moved, removed
+       or resized; ``equiv`` of the final netlist with the resynthesised
+       patched RTL; the goal on added cells.
+   * - E3
+     - medium
+     - A select write does not give a clean count. With tile 3 held every
+       cycle and tile 6 never, a write of 6 in cycle t leaves 1 (the
+       same-cycle rule), the registered bit still carries tile 3 into t+1,
+       and software reads 2 for a tile that was never held.
+     - A write to ``HELD_SELECT`` loads 0 into the registered bit and the
+       count, and that cycle's held bit is not counted.
+     - Bench run ``registers`` (its held-cycle cases, also run alone as
+       ``heldcount``): a select change from tile 3, held in every cycle, to
+       tile 6, never held, reads 0.
+   * - E4
+     - medium
+     - The released top is filled, so the new cells have no free site, and
+       removing fill to make room changes the frozen placement.
+     - Each new cell takes the place of the fill nearest to where it
+       belongs, and repair gets the fill within 3 um of the new cells. The
+       fill goes back in after routing. The new flops and their leaf buffer
+       are the ``[frozen]`` exceptions of the clock tree.
+     - The ECO's placement reports (fill removed) and ``frozen`` passing
+       with only those exceptions.
+   * - E5
+     - low
+     - ``HELD_CYCLES`` listed as RW fails a register read-back test, since
+       a write clears it.
+     - Listed as read-only, cleared by a write whose data is ignored.
+     - Bench run ``registers`` (also ``heldcount``): a pattern written to
+       ``HELD_CYCLES`` reads back as the count since the clear, never as
+       the pattern.
+
+Building the ECO found one more fault, which is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E6
+     - high
+     - The address view first took over every logic load of the four
+       address bits. One load of each is the register's own hold path (its
+       D input keeps the old address while the channel is full), so a held
+       address would have become word 16 or 17 in the register itself.
+       Sign-off ``equiv`` found the four registers' next states different.
+     - Only the loads that lead to the decode get the view. A buffer that
+       feeds both the hold path and the decode is looked through, and its
+       decode loads are moved one by one.
+     - ``equiv`` and ``rtl`` of the ECO's final netlist.
