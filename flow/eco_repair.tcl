@@ -84,4 +84,10 @@ repair_routed_paths
 foreach inst [$block getInsts] {
     if {[info exists status([$inst getId])]} { $inst setPlacementStatus $status([$inst getId]) }
 }
+
+# The database goes on without these holds, as the released one did
+unset_dont_touch [get_cells -filter "name !~ eco_* && name !~ *u_held_*" *]
+unset_dont_touch [get_nets [lmap net [$block getNets] {
+    expr {[$net getSigType] eq "SIGNAL" && ![dict exists $open_nets [$net getName]] ? [$net getName] : [continue]}
+}]]
 save_eco_stage eco_5_repair
