@@ -52,6 +52,44 @@ wrong samples or a held fetch, with no error reported.
        and never stalls.
      - The tile cannot stop a read once it is granted.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two registers for the software that schedules the cores
+(Interface, section Held-cycle count). ``HELD_CYCLES`` counts the cycles in
+which reads of the tile named in ``HELD_SELECT`` wait at its watermark
+gate, so software can see how long the pictures in flight hold each other
+up and set their overlap. To measure tile ``c``, write ``c`` to
+``HELD_SELECT`` (which also restarts the count), or write any value to
+``HELD_CYCLES`` to restart the count of the tile already selected, and
+read ``HELD_CYCLES`` later. The count saturates after about 4.3 s of held
+cycles at 1 GHz. Both registers are cleared by the core reset, and an
+access during the core reset ends with SLVERR, like the other core-domain
+registers.
+
+The ports, the pins, the outline and the tile are those of release 1.0,
+and so are the port budgets. The top's own layout changed in the ECO only:
+its GDS, netlist, SPEF and Liberty views are new, and its LEF is the same
+abstract of the same outline and pins. The chip takes the tile's views of
+release 1.0 and the top's views of release 1.1:
+
+=======  =====  ================================  ==========================================
+view     level  release 1.1                       make target
+=======  =====  ================================  ==========================================
+GDS      top    new                               ``eco-gds``
+netlist  top    new                               ``eco-views``
+SPEF     top    new, SS, TT and FF                ``eco-views``
+Liberty  top    new, SS, TT and FF                ``eco-views``
+SDC      top    unchanged (the same constraints)  ``eco-views``
+LEF      top    unchanged outline and pins        ``eco-views``
+all      tile   unchanged                         ``tile-gds``, ``tile-final-views``
+=======  =====  ================================  ==========================================
+
+The views of release 1.1 are under ``build/stitch_top_eco`` (GDS) and
+``build/stitch_top_eco/views``. Chain 32 holds 37 more flops, the new
+registers, so it is 1,999 flops long and gives its pattern back inverted
+(section Scan test). The other chains are unchanged.
+
 Clocks
 ------
 
