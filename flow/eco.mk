@@ -212,3 +212,12 @@ $(ECO_VIEWS)/stitch_top_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/views.sdc flo
 $(ECO_VIEWS)/stitch_top.lef: $(ECO_VIEWS)/stitch_top_SS.lib
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/stitch_top.lef $(ECO_VIEWS)/stitch_top_TT.lib $(ECO_VIEWS)/stitch_top_FF.lib $(ECO_BUILD)/stitch_top.gds
+
+# Picture of the spine column's north half after the ECO, new cells coloured, committed under runs/
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final.def flow/eco_picture.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	TILE_VIEWS=$(TOP_TILE_VIEWS) PICTURE_START=$(TOP_BUILD)/final.def PICTURE_DEF=$(ECO_BUILD)/final.def \
+	    PICTURE_PNG=$(ECO_BUILD)/column.png $(PICTURE_RUN) flow/eco_picture.tcl > $(ECO_BUILD)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(ECO_BUILD)/logs/image.log; exit 1; }
+	magick $(ECO_BUILD)/column.png -colors 32 -strip runs/stitch_top_eco_column.png
