@@ -33,6 +33,9 @@ top    08:28  routed, sign-off (7)      +7.4      0         -7.0     --        0
 top    08:50  routed, sign-off (7)      +12.7     0         -0.1     --        0    95,705 (5)  I
 top    09:17  routed, sign-off (7)      +17.1     0         +0.8     --        0    95,597 (5)  I
 top    09:28  routed, sign-off (7)      +21.7     0         +2.7     16 (4)    0    95,633 (5)  I
+ECO    15:03  routed, sign-off (8)      +21.5     0         +2.7     --        0    95,673 (5)  J
+ECO    15:30  routed, sign-off (8)      +25.2     0         +2.7     --        --   95,672 (5)  J
+ECO    16:28  routed, sign-off PASS     +25.2     0         +2.7     0         0    95,672 (5)  J
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -41,7 +44,10 @@ capacity, all with free tracks. (5) Tiles included. Times are of
 2026-12-20, and from 01:10 on of 2026-12-21; the repository's history gives the
 commit of each state. (6) A scratch copy of the configuration, run on
 slack and clocks only. (7) The sign-off's ``slack`` check alone, with an
-``--out`` of its own.
+``--out`` of its own. (8) The release 1.1 ECO of the released top, signed
+off on some groups only: the first layout's address view also took the
+address registers' hold paths (``equiv`` failed), the second is the
+fixed one.
 
 Records:
 
@@ -54,3 +60,7 @@ Records:
 * G: Top clock repair on the routed layout
 * H: Sign-off from a clean checkout
 * I: Hold load and clock distribution, by cause
+* J: ECO of release 1.1: held-cycle count
+
+The testbench of release 1.1 has its own record, Release 1.1 testbench:
+held-cycle count.

@@ -258,7 +258,8 @@ was found.
 Not run
 -------
 
-Gate-level simulation, coverage and every later check of the ECO
-configuration were not run, so the held-cycle cases have not yet run on a
-netlist. The released ``test-depth2`` run was not repeated on the patched
-RTL. The lock check had no lock to compare with (N/A).
+The runs above stopped at the mutants. The ECO's full sign-off run later
+ran gate-level simulation (24 of 24, the held-cycle cases of ``registers``
+and ``corereset`` included, on the ECO's final netlist), coverage (3 of 3)
+and mutants (2 of 2) on the same bench (record ECO of release 1.1). The
+released ``test-depth2`` run was not repeated on the patched RTL.

@@ -1,0 +1,117 @@
+ECO of release 1.1: held-cycle count
+====================================
+
+Release 1.1 adds ``HELD_SELECT`` and ``HELD_CYCLES`` to the register block
+as an ECO of the released top (Specification, section Release 1.1:
+held-cycle count). The start is the routed top that ``make top-gds`` builds
+from the released scripts, and ``make eco-gds`` runs the ECO on it in six
+stages, each with its own database under ``build/stitch_top_eco``:
+
+=================  ===========================================================  ======
+stage              what it does                                                 time
+=================  ===========================================================  ======
+``eco_netlist``    the two new modules, synthesised alone, joined to the        2 s
+                   released registers, and the repeaters on the held bits
+``eco_place``      each new cell in place of the fill nearest to where its      4 s
+                   connections draw it, every released cell where it was
+``eco_clock_scan`` a leaf buffer for the new flops beside the register          3 s
+                   file's, and the new flops into chain 32 as one run
+``eco_route``      the touched nets lose their wires and are routed again       8 s
+``eco_repair``     repair of the paths that miss, on the new logic only, with   36 s
+                   every released cell and net held
+``eco_finish``     fill in the gaps, routing check, final database, SPEF        10 s
+=================  ===========================================================  ======
+
+The figures below come from the ECO's sign-off run with ``--record`` on the
+layout of commit ``ea2c610`` (``build/stitch_top_eco/signoff``, 15:40 to 16:28, ``SIGNOFF PASS``, 30 passed), and
+the release 1.0 figures from the release run of commit ``4573693``.
+
+Before and after
+----------------
+
+The ``frozen`` check compares the final DEF with the released one.
+
+=========================================  ==============  ==============
+figure                                     release 1.0     release 1.1
+=========================================  ==============  ==============
+cells added                                --              318
+cells removed, resized, moved              --              0, 0, 0
+nets routed again                          --              496
+setup ``func`` SS / TT / FF (ps)           +21.7 / -- / -- +25.2 / +184.0 / +251.7
+hold ``func`` SS / TT / FF (ps)            -- / -- / +2.7  +28.5 / +14.3 / +2.7
+setup ``shift`` SS / TT / FF (ps)          --              +4,475 / +4,616 / +4,692
+hold ``shift`` SS / TT / FF (ps)           --              +28.5 / +14.3 / +2.7
+port skew, ``clk`` (ps, FF)                27.1            27.0
+peak-workload power, TT                    163.5 mW        163.6 mW
+static drop VDD / VSS                      1.036 / 1.259%  1.036 / 1.259%
+top's own cell area (um2)                  4,258           4,296
+=========================================  ==============  ==============
+
+The worst paths of the whole top are released ones in both releases: setup
+at SS from ``fetch_width[15]`` into tile 2 and hold at FF from the
+watermark registers into the reset copy of tile 7. The new logic's worst
+paths, on the flow's extraction after repair:
+
+=====================================================  ==============  ===========
+path                                                   check           slack (ps)
+=====================================================  ==============  ===========
+``count[5]`` to ``count[27]`` (carry chain)            setup, SS       +29.8
+``status[13]`` to ``access_rdata[1]`` (read merge)     setup, SS       +40.3
+``status[29]`` (tile 7) to ``held``, 6 repeaters       setup, SS       +90.6
+``ar_addr[5]`` to ``access_index[4]`` (address view)   setup, SS       +117.1
+``access_rdata[3]`` to ``count[19]`` (scan link)       hold, FF        +24.1
+``count[2]`` to ``count[1]``                           hold, FF        +25.9
+=====================================================  ==============  ===========
+
+Cells added
+-----------
+
+Of the 318, 227 come from the synthesis of ``held_counter`` (37 flops),
+16 from ``held_address``, 38 are inverters that give the value of a
+released register from its QN pin, 4 are inverters of the changed address
+bits, 27 are repeaters on the held bits, one is the clock leaf and one the
+new flops' scan-enable buffer. Repair added 5 hold buffers and 2 more
+buffers, and resized 15 of the new cells. The specification estimated 313
+before repair, and the goal is 500.
+
+Fill: 453 fill cells gave way to the new cells in placement and 2 more to
+the clock leaf and the scan-enable buffer. Repair was given the fill within
+3 um of each new cell, in its row and the rows next to it (1,816 cells),
+and ``filler_placement`` put fill back into every gap after routing.
+
+What failed on the way
+----------------------
+
+* The sign-off's ``frozen`` check could not read the router's database
+  (a newer schema), so its start is the released DEF.
+* The first netlist named some new nets like new cells, and the sign-off's
+  netlist reader refused the final netlist. Nets now end in ``_net``.
+* The detailed placer, run on the filled top with the released cells
+  locked, moved 89 new cells by up to 100 um. Each new cell is now put on
+  whole sites of a run of fill cells of its own flavour, which is legal as
+  it stands, and ``check_placement`` confirms it.
+* Repair with the released cells free moved 239 of them, and with only
+  ``dont_touch`` on the released cells it put 213 hold buffers on released
+  paths that sat between 0 and the 8 ps margin. The released cells, the
+  fill and the released nets that the ECO did not touch are now held, and
+  the repair gets the fill beside the new cells.
+* The repeaters first ran on the ``clk`` trunk's line. Their coupling made
+  the taps later, and inputs into the tiles lost 2 ps of hold. They now run
+  8 um west of the trunk.
+* The new flops' scan enable first shared a released enable net, which
+  then had a slew of 385 ps against the limit of 320 ps (``electrical``).
+  The new flops now have a buffer of their own.
+* ``equiv`` found that the address view had also taken over the address
+  registers' own hold paths (Design review, E6). Only the decode's loads
+  take the view now.
+* The scan check's bad case could not skip a flop, because the repair left
+  its holds in the final database. They are lifted after repair.
+
+Not checked
+-----------
+
+* DRC is checked on a sample of the top's windows (275 of 1,372), and no
+  run made sure that the windows with new cells were among them.
+* The held-cycle cases run in the bench at RTL, and in the sign-off's gate
+  simulation of the final netlist. Saturation is shown by a bench of the
+  counter alone at RTL, with the count deposited near all ones, not proved.
