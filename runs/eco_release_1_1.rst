@@ -7,20 +7,20 @@ held-cycle count). The start is the routed top that ``make top-gds`` builds
 from the released scripts, and ``make eco-gds`` runs the ECO on it in six
 stages, each with its own database under ``build/stitch_top_eco``:
 
-=================  ===========================================================  ======
-stage              what it does                                                 time
-=================  ===========================================================  ======
-``eco_netlist``    the two new modules, synthesised alone, joined to the        2 s
-                   released registers, and the repeaters on the held bits
-``eco_place``      each new cell in place of the fill nearest to where its      4 s
-                   connections draw it, every released cell where it was
-``eco_clock_scan`` a leaf buffer for the new flops beside the register          3 s
-                   file's, and the new flops into chain 32 as one run
-``eco_route``      the touched nets lose their wires and are routed again       8 s
-``eco_repair``     repair of the paths that miss, on the new logic only, with   36 s
-                   every released cell and net held
-``eco_finish``     fill in the gaps, routing check, final database, SPEF        10 s
-=================  ===========================================================  ======
+====================  ===========================================================  ======
+stage                 what it does                                                 time
+====================  ===========================================================  ======
+``eco_netlist``       the two new modules, synthesised alone, joined to the        2 s
+                      released registers, and the repeaters on the held bits
+``eco_place``         each new cell in place of the fill nearest to where its      4 s
+                      connections draw it, every released cell where it was
+``eco_clock_scan``    a leaf buffer for the new flops beside the register          3 s
+                      file's, and the new flops into chain 32 as one run
+``eco_route``         the touched nets lose their wires and are routed again       8 s
+``eco_repair``        repair of the paths that miss, on the new logic only, with   36 s
+                      every released cell and net held
+``eco_finish``        fill in the gaps, routing check, final database, SPEF        10 s
+====================  ===========================================================  ======
 
 The figures below come from the ECO's sign-off run with ``--record`` on the
 layout of commit ``ea2c610`` (``build/stitch_top_eco/signoff``, 15:40 to 16:28, ``SIGNOFF PASS``, 30 passed), and
@@ -31,21 +31,41 @@ Before and after
 
 The ``frozen`` check compares the final DEF with the released one.
 
-=========================================  ==============  ==============
-figure                                     release 1.0     release 1.1
-=========================================  ==============  ==============
-cells added                                --              318
-cells removed, resized, moved              --              0, 0, 0
-nets routed again                          --              496
-setup ``func`` SS / TT / FF (ps)           +21.7 / -- / -- +25.2 / +184.0 / +251.7
-hold ``func`` SS / TT / FF (ps)            -- / -- / +2.7  +28.5 / +14.3 / +2.7
-setup ``shift`` SS / TT / FF (ps)          --              +4,475 / +4,616 / +4,692
-hold ``shift`` SS / TT / FF (ps)           --              +28.5 / +14.3 / +2.7
-port skew, ``clk`` (ps, FF)                27.1            27.0
-peak-workload power, TT                    163.5 mW        163.6 mW
-static drop VDD / VSS                      1.036 / 1.259%  1.036 / 1.259%
-top's own cell area (um2)                  4,258           4,296
-=========================================  ==============  ==============
+=========================================  =========================  =========================
+figure                                     release 1.0                release 1.1
+=========================================  =========================  =========================
+cells added                                --                         318
+cells removed, resized, moved              --                         0, 0, 0
+nets routed again                          --                         496
+setup ``func`` SS / TT / FF (ps)           +21.7 / +184.1 / +250.8    +25.2 / +184.0 / +251.7
+hold ``func`` SS / TT / FF (ps)            +28.5 / +14.1 / +2.7       +28.5 / +14.3 / +2.7
+setup ``shift`` SS / TT / FF (ps)          +4,472 / +4,633 / +4,708   +4,475 / +4,616 / +4,692
+hold ``shift`` SS / TT / FF (ps)           +28.5 / +14.1 / +2.7       +28.5 / +14.3 / +2.7
+port skew, ``clk`` (ps, FF)                27.1                       27.0
+peak-workload power, TT                    163.5 mW                   163.6 mW
+static drop VDD / VSS                      1.036 / 1.259%             1.036 / 1.259%
+drop at the worst tile position            1.797%                     1.797%
+flat timing, SS / FF (ps)                  +28.7 / +4.2               +28.7 / +7.7
+top's own cell area (um2)                  4,258                      4,296
+=========================================  =========================  =========================
+
+The release 1.0 column at TT and in ``shift`` comes from the sign-off's
+``slack``, ``clocks``, ``power`` and ``ir`` checks on the released top as
+``make top-gds`` rebuilt it for this ECO (``build/so_top_rel``), which
+give the release run's figures where both have them.
+
+Lines of that run's report::
+
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  frozen       7 of 7 items passed, 163 s
+            note: clock_tree: frozen.except allows 38 changes
+    PASS  electrical   13 of 13 items passed, 201 s
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  gatesim      24 of 24 items passed, 758 s
+    PASS  mutants      2 of 2 items passed, 2074 s
+    PASS  drc          3 of 3 items passed, 2632 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS stitch_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The worst paths of the whole top are released ones in both releases: setup
 at SS from ``fetch_width[15]`` into tile 2 and hold at FF from the
