@@ -94,6 +94,16 @@ new flops' scan-enable buffer. Repair added 5 hold buffers and 2 more
 buffers, and resized 15 of the new cells. The specification estimated 313
 before repair, and the goal is 500.
 
+The picture (``make eco-image``) shows the north half of the spine column
+with every cell that is not in the released DEF in magenta and the
+released register block in green. The counter sits just south of the
+register file, the address view beside the AXI address registers at the
+top, and the repeaters in a line down the column.
+
+.. image:: stitch_top_eco_column.png
+   :width: 300
+   :alt: north half of the spine column after the ECO, new cells coloured
+
 Fill: 453 fill cells gave way to the new cells in placement and 2 more to
 the clock leaf and the scan-enable buffer. Repair was given the fill within
 3 um of each new cell, in its row and the rows next to it (1,816 cells),
