@@ -62,6 +62,8 @@ eco-tcl:
 
 # ECO stages, each from the database of the one before
 ECO_START := $(TOP_BUILD)/final.odb
+# The top's finish stage writes its database with its DEF
+$(ECO_START): $(TOP_BUILD)/final.def ;
 ECO_ENV = $(TOP_BACK_ENV) ECO_BUILD=$(ECO_BUILD) ECO_START=$(ECO_START)
 
 define eco_stamp
