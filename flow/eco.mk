@@ -30,11 +30,12 @@ $(ECO_FILELIST): $(ECO_SRC)/applied
 	@cd $(ECO_SRC) && awk '/^-f /{while ((getline line < $$2) > 0) print line; next} {print}' rtl/top.f \
 	    | grep -v -e '^\s*$$' -e '^\s*#' -e '^\s*//' | sed 's#^#$(ECO_SRC)/#' > $(CURDIR)/$@
 
+# eco_synth TOP, file list, constraints, extra Liberty and black box ("none" for a module without the tile)
 define eco_synth
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/$(1)
 	@echo "eco: synthesis of $(1)"
 	@SYNTH_TOP=$(1) SYNTH_FILELIST=$(2) SYNTH_LIBS='$(ASAP7_LIBS_SS)' \
-	SYNTH_EXTRA_LIBS=$(TOP_TILE_VIEWS)/stitch_tile_SS.lib SYNTH_BLACKBOX=stitch_tile \
+	SYNTH_EXTRA_LIBS=$(4) SYNTH_BLACKBOX=$(5) \
 	SYNTH_DONT_USE='$(ASAP7_DONT_USE)' SYNTH_SDC=$(3) SYNTH_OUT=$@ \
 	SYNTH_REPORTS=$(ECO_BUILD)/reports/$(1) SYNTH_STAGES=$(ECO_BUILD)/synth_stages_$(1) SYNTH_THREADS=$(TOP_THREADS) \
 	$(SYNTH_RUN) > $(ECO_BUILD)/logs/synth_$(1).log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/synth_$(1).log; exit 1; }
@@ -42,7 +43,7 @@ define eco_synth
 endef
 
 $(ECO_BUILD)/synth.v: $(ECO_FILELIST) tools/synth.tcl $(TOP_SDC) $(TOP_TILE_VIEWS)/stitch_tile_SS.lib
-	$(call eco_synth,stitch_top,$(ECO_FILELIST),$(TOP_SDC))
+	$(call eco_synth,stitch_top,$(ECO_FILELIST),$(TOP_SDC),$(TOP_TILE_VIEWS)/stitch_tile_SS.lib,stitch_tile)
 
 # The new logic alone: these netlists are what the ECO adds to the released top
 .SECONDARY: $(ECO_BUILD)/held_counter.f $(ECO_BUILD)/held_address.f
@@ -50,7 +51,7 @@ $(ECO_BUILD)/%.f: $(ECO_SRC)/applied
 	@mkdir -p $(@D)
 	@echo $(ECO_SRC)/rtl/top/$*.sv > $@
 $(ECO_BUILD)/%.v: $(ECO_BUILD)/%.f tools/synth.tcl constraints/eco/%.sdc
-	$(call eco_synth,$*,$<,constraints/eco/$*.sdc)
+	$(call eco_synth,$*,$<,constraints/eco/$*.sdc,none,none)
 
 .PHONY: eco-synth eco-modules
 eco-synth: $(ECO_BUILD)/synth.v
