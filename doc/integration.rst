@@ -228,6 +228,10 @@ chains      ports        clock         flops per chain              output
 35          35           ``axi_clk``   99                           inverted
 ==========  ===========  ============  ===========================  ===============
 
+In release 1.1 chain 32 holds the 37 new flops as well, 1,999 in all, and
+gives its pattern back inverted. The ECO's scan check shifted all 36 chains
+of its netlist with that length.
+
 Tile ``c`` owns chains ``4c`` to ``4c+3``, which hold all 10,854 of its
 flops. Chains 32 to 35 hold 5,984 of the top's 5,988 flops. The four left
 out are the two stages of each reset synchroniser, which sample a pin that

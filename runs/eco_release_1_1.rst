@@ -104,6 +104,13 @@ top, and the repeaters in a line down the column.
    :width: 300
    :alt: north half of the spine column after the ECO, new cells coloured
 
+The new flops' leaf buffer is a copy of ``clkbuf_leaf_7_clk_plain_0_out``
+on the same parent net of region 0, which clocks the register file. On the
+flow's parasitics the 37 new flops see a mean ``clk`` latency of 576.8 ps at
+SS and 321.3 ps at FF, against 572.1 ps and 319.5 ps for the region's 406
+other registers, so the leaf matches its region as the trunk's regions
+match their tiles.
+
 Fill: 453 fill cells gave way to the new cells in placement and 2 more to
 the clock leaf and the scan-enable buffer. Repair was given the fill within
 3 um of each new cell, in its row and the rows next to it (1,816 cells),
