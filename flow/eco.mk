@@ -212,7 +212,7 @@ $(ECO_VIEWS)/stitch_top_%.lib: $(ECO_BUILD)/final.def $(ECO_VIEWS)/views.sdc flo
 	@$(TOP_ENV) TOP_BUILD=$(ECO_BUILD) TOP_VIEWS=$(ECO_VIEWS) TOP_CORNER=$* TOP_LIBS='$(ASAP7_LIBS_$*)' \
 	    $(PNR_RUN) flow/top_views.tcl > $(ECO_BUILD)/logs/views_$*.log 2>&1 \
 	    || { tail -n 20 $(ECO_BUILD)/logs/views_$*.log; exit 1; }
-$(ECO_VIEWS)/stitch_top.lef: $(ECO_VIEWS)/stitch_top_SS.lib
+$(ECO_VIEWS)/stitch_top.lef: $(ECO_VIEWS)/stitch_top_SS.lib ;
 .PHONY: eco-views
 eco-views: $(ECO_VIEWS)/stitch_top.lef $(ECO_VIEWS)/stitch_top_TT.lib $(ECO_VIEWS)/stitch_top_FF.lib $(ECO_BUILD)/stitch_top.gds
 
