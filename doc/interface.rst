@@ -287,24 +287,24 @@ cycle that reaches the count in the clearing cycle leaves it at 1, as a
 clear of ``ERRORS`` that meets an error does. A write with no strobe set
 changes nothing.
 
-==============================  =================================================
-case                            result
-==============================  =================================================
-clear and held cycle together   the count is 1 after the clear
-select write and held cycle     the held cycle is dropped, and the count is 0
-read and clear offered together the write goes first, so the read returns the
-                                held cycles counted since the clear (0 for a
-                                tile that is not held)
-read, then clear                the read returns the count before the clear
-count at 0xFFFF_FFFF            it stays there until a clear or a select write
-``rst_n`` alone                 ``HELD_SELECT`` and ``HELD_CYCLES`` return to 0,
-                                and an access while the core domain is in reset
-                                completes with SLVERR and changes nothing
-first access after ``rst_n``    served as usual: both read 0 unless tile 0 was
-                                held since the reset ended
-``axi_rst_n`` alone             the count goes on untouched, and the first access
-                                after the reset ends reads the count so far
-==============================  =================================================
+=================================  =================================================
+case                               result
+=================================  =================================================
+clear and held cycle together      the count is 1 after the clear
+select write and held cycle        the held cycle is dropped, and the count is 0
+read and clear offered together    the write goes first, so the read returns the
+                                   held cycles counted since the clear (0 for a
+                                   tile that is not held)
+read, then clear                   the read returns the count before the clear
+count at 0xFFFF_FFFF               it stays there until a clear or a select write
+``rst_n`` alone                    ``HELD_SELECT`` and ``HELD_CYCLES`` return to 0,
+                                   and an access while the core domain is in reset
+                                   completes with SLVERR and changes nothing
+first access after ``rst_n``       served as usual: both read 0 unless tile 0 was
+                                   held since the reset ended
+``axi_rst_n`` alone                the count goes on untouched, and the first access
+                                   after the reset ends reads the count so far
+=================================  =================================================
 
 Configuration is taken by each descriptor as it enters the fetch
 splitter. A write during traffic therefore changes the blocks whose

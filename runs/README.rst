@@ -36,6 +36,9 @@ top    09:28  routed, sign-off (7)      +21.7     0         +2.7     16 (4)    0
 ECO    15:03  routed, sign-off (8)      +21.5     0         +2.7     --        0    95,673 (5)  J
 ECO    15:30  routed, sign-off (8)      +25.2     0         +2.7     --        --   95,672 (5)  J
 ECO    16:28  routed, sign-off PASS     +25.2     0         +2.7     0         0    95,672 (5)  J
+tile   18:52  clean make signoff PASS   +50.4     0         +6.1     1         0    5,916       H
+top    19:37  clean make signoff PASS   +21.7     0         +2.7     16 (4)    0    95,633 (5)  H
+ECO    19:39  clean make signoff PASS   +25.2     0         +2.7     0         0    95,672 (5)  H
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on

@@ -16,6 +16,19 @@ run    commit       started, length  exit code   result
 3      ``4573693``  09:29, 140 min   0           release: tile and top SIGNOFF PASS with
                                                  ``--release``, own and floorplan checks
                                                  pass, hand-off views built
+4      ``8ecf0ff``  16:09, 21 min    2           release 1.1: stopped after the tile's
+                                                 SIGNOFF PASS, the ECO's start had no rule
+5      ``c3b5e80``  16:40, 20 min    2           release 1.1: stopped after the tile's
+                                                 SIGNOFF PASS, module synthesis ran before
+                                                 the tile's view was made
+6      ``5dfa639``  17:05, 77 min    2           release 1.1: tile, top and ECO top SIGNOFF
+                                                 PASS with ``--release``, own and floorplan
+                                                 checks pass on both tops, stopped at the
+                                                 last step (the ECO's views)
+7      ``01bdead``  18:29, 75 min    0           release 1.1: tile, top and ECO top SIGNOFF
+                                                 PASS with ``--release``, own and floorplan
+                                                 checks pass on both tops, hand-off views of
+                                                 both releases built
 =====  ===========  ===============  ==========  ========================================
 
 Between the two runs the bench gained the ``share`` run and two more
@@ -177,4 +190,57 @@ hold cells, a tile / the top       6,593 /     770 /
 Not run here: DRC beyond the windows drawn (36 of the tile's 120, 275 of
 the top's 1,372), and the checks that no tool here makes (dynamic drop,
 electromigration, antennas, device LVS).
+
+Runs 4 to 7, release 1.1
+------------------------
+
+From release 1.1 on, ``make signoff`` builds release 1.0 as before, then
+the ECO of its top, signs off the released top and the ECO top side by side
+(7 sign-off jobs each) and runs the project's own checks on both. Runs 4 to
+6 each stopped at a make rule that only a clean build reaches, and each fix
+is a commit of its own: the released top's database had no rule of its own
+(it is written with the DEF), the ECO's new modules were synthesised with
+the tile's timing view that the other branch of the parallel make had not
+made yet, and the ECO top's abstract had no recipe, so make tried a
+built-in rule for it. None of the fixes touches a layout input, and every
+run built the same layouts.
+
+Run 6 passed every sign-off run and every check before it stopped::
+
+    SIGNOFF PASS stitch_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2639 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stitch_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS  frozen       7 of 7 items passed, 170 s
+    PASS  mutants      2 of 2 items passed, 2107 s
+    PASS  drc          3 of 3 items passed, 2729 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS stitch_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The own checks on the ECO top printed::
+
+    SCAN PASS: 36 chains over 2842 shift cycles
+    XPROP PASS: control outputs known at 85 edges after reset
+    setup: flat 0.0287 ns against 0.0252 ns alone, +3.5 ps
+    hold: flat 0.0077 ns against 0.0027 ns alone, +5.0 ps
+    FLAT PASS
+    worst position 1.797% against 3%
+    IR PASS
+    floorplan and scan targets met
+
+with each bad case failing as it must, among them chain 32 shifted one
+flop short (``expected 1999 flops inverted, shifts as 1998 flops not
+inverted``). In a clone outside the project's folder the sign-off's
+``lock`` check has no lock to compare and is not applicable, so the tile
+counts 27 passed and the top 29, against 28 and 30 in the project, where
+``signoff lock`` passes. The DEFs and GDS of all three layouts came out
+byte for byte the same as those of the builds whose sign-off runs are in
+the records ECO of release 1.1 and Hold load and clock distribution, by
+cause (``cmp``).
+
+Run 7, on the commit with the last fix, repeated run 6 to the end: the same
+three verdicts, the same checks and figures, and the hand-off views of the
+released top and of the ECO top, whose LEF is byte for byte the released
+one. It exited 0 after 75 minutes.
 
