@@ -20,26 +20,22 @@ include tools/tools.mk
 -include flow/tile_back.mk
 -include flow/top.mk
 -include flow/top_back.mk
--include flow/eco.mk
 -include tests/checks.mk
--include tests/eco_bench.mk
+-include tests/held_bench.mk
 
 .PHONY: help signoff handoff
 help:
 	@echo "targets: test model tile-place top-detail checks handoff signoff (see README.rst)"
 
-# Every level to GDS, its full sign-off run, the project's own checks, then the hand-off views,
-# for release 1.0 and then for the release 1.1 ECO of its top.
-# The tile runs first, because both tops' levels checks read the tile's report,
+# Every level to GDS, its full sign-off run, the project's own checks, then the hand-off views.
+# The tile runs first, because the top's levels check reads the tile's report,
 # and the drop at each tile position reads the tile's run and the top's.
-# The released top and the ECO top are signed off side by side.
 signoff:
 	$(MAKE) tile-signoff
-	$(MAKE) -j 2 top-signoff eco-signoff SIGNOFF_JOBS=7
+	$(MAKE) top-signoff
 	$(MAKE) checks checks-bad check-flat check-flat-bad check-ir-positions check-ir-positions-bad
 	$(MAKE) tile-check-floorplan tile-check-floorplan-bad top-check-floorplan top-check-floorplan-bad
 	$(MAKE) handoff
-	$(MAKE) eco-checks eco-views
 
 # The hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 handoff: tile-gds tile-final-views top-views

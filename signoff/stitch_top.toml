@@ -67,3 +67,11 @@ reason = "no register has a field in these bits, and writes to unnamed bits are 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Saturation of the held-cycle count, which no run of the whole design reaches: the counter
+# alone, with its count deposited near all ones. It names the counter's own register, so it
+# runs on RTL only.
+[[extra_bench]]
+top = "held_counter_tb"
+files = ["tb/held_counter_tb.sv"]
+plusargs = ["+seed=1"]

@@ -35,6 +35,7 @@ module axi_interface (
   output logic [4:0]  access_index,
   output logic [31:0] access_wdata,
   output logic [3:0]  access_wstrb,
+  output logic        access_held,
   input  logic        access_ack,
   input  logic [31:0] access_rdata
 );
@@ -75,6 +76,24 @@ module axi_interface (
     end
   end
 
+  // held-cycle registers
+  logic [1:0] aw_seen;
+  logic [1:0] ar_seen;
+  logic [9:0] aw_view;
+  logic [9:0] ar_view;
+
+  held_address u_held_address (
+    .aw_addr      (aw_addr),
+    .ar_addr      (ar_addr),
+    .access_write (access_write),
+    .aw_seen      (aw_seen),
+    .ar_seen      (ar_seen),
+    .access_held  (access_held)
+  );
+
+  assign aw_view = {aw_addr[9:6], aw_seen, aw_addr[3:0]};
+  assign ar_view = {ar_addr[9:6], ar_seen, ar_addr[3:0]};
+
   // pick the next access
   logic       active;
   logic       write_pick;
@@ -85,7 +104,7 @@ module axi_interface (
   assign write_pick = aw_full & w_full;
   assign read_pick = ar_full & ~aw_full & ~w_full;
   assign start = ~active & (write_pick | read_pick);
-  assign pick_addr = write_pick ? aw_addr : ar_addr;
+  assign pick_addr = write_pick ? aw_view : ar_view;
 
   // address decode
   logic is_id;

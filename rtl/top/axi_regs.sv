@@ -44,6 +44,7 @@ module axi_regs (
   logic [4:0]  access_index;
   logic [31:0] access_wdata;
   logic [3:0]  access_wstrb;
+  logic        access_held;
   logic        access_ack;
   logic [31:0] access_rdata;
 
@@ -73,6 +74,7 @@ module axi_regs (
     .access_index (access_index),
     .access_wdata (access_wdata),
     .access_wstrb (access_wstrb),
+    .access_held  (access_held),
     .access_ack   (access_ack),
     .access_rdata (access_rdata)
   );
@@ -85,6 +87,7 @@ module axi_regs (
     .access_index   (access_index),
     .access_wdata   (access_wdata),
     .access_wstrb   (access_wstrb),
+    .access_held    (access_held),
     .access_ack     (access_ack),
     .access_rdata   (access_rdata),
     .status_busy    (status_busy),

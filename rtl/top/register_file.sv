@@ -1,4 +1,5 @@
-// Core-domain registers: configuration, tile status and error counters.
+// Core-domain registers: configuration, tile status, error counters and the
+// held-cycle count.
 // The AXI side raises access_req with a held payload. We register both on clk
 // first, so that every path from axi_clk is a plain flop-to-flop path, then
 // serve the access once and return an acknowledge that follows the request.
@@ -15,6 +16,7 @@ module register_file (
   input  logic [4:0]   access_index,
   input  logic [31:0]  access_wdata,
   input  logic [3:0]   access_wstrb,
+  input  logic         access_held,
   output logic         access_ack,
   output logic [31:0]  access_rdata,
 
@@ -197,10 +199,33 @@ module register_file (
     end
   end
 
+  logic [31:0] read_kept;
+  logic [31:0] read_next;
+  logic [7:0]  held_status;
+
+  assign read_kept = (serve && !write) ? read_value : access_rdata;
+
+  for (genvar c = 0; c < 8; c++) begin : g_held_status
+    assign held_status[c] = status[c][1];
+  end
+
+  held_counter u_held_counter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .status_held (held_status),
+    .req         (req),
+    .ack         (ack),
+    .write       (write),
+    .access_held (access_held),
+    .index_low   (index[0]),
+    .wdata       (wdata[2:0]),
+    .wstrb       (wstrb),
+    .read_kept   (read_kept),
+    .read_next   (read_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (serve && !write) begin
-      access_rdata <= read_value;
-    end
+    access_rdata <= read_next;
   end
 
   // per-tile copies
