@@ -255,7 +255,7 @@ write that clears it in the same cycle as an error leaves it at 1.
 Held-cycle count
 ~~~~~~~~~~~~~~~~
 
-``HELD_SELECT`` and ``HELD_CYCLES`` are added in release 1.1. They let
+``HELD_SELECT`` and ``HELD_CYCLES`` came in release 1.1. They let
 software measure how long reads of one tile wait at its watermark gate.
 ``HELD_CYCLES`` counts the ``clk`` cycles in which the ``status_held``
 output of tile ``HELD_SELECT`` is 1, and stops at 0xFFFF_FFFF. Both

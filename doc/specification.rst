@@ -290,8 +290,9 @@ are physical only and are not counted.
 The top's own logic is the spine links, the response merge, the watermark
 registers, the configuration and counters, and the AXI4-Lite interface. Its
 flops follow from the RTL's register widths, and the top's synthesized
-netlist in the clean ``make signoff`` run on commit ``ce12e9a`` has exactly
-that many (5,988).
+netlist has exactly that many (5,988 in the clean ``make signoff`` run on
+commit ``ce12e9a``, 6,025 with the held-cycle count in the baseline run of
+release 1.2).
 
 ==================================================  ======
 top unit, from the RTL's widths                     flops
@@ -305,7 +306,8 @@ error counters, 8 x 16                              128
 register access in the core domain                  70
 AXI4-Lite interface (``axi_clk``)                   99
 reset synchronisers (2 x 2) and reset copies (24)   28
-total                                               5,988
+held-cycle count (section Held-cycle count)         37
+total                                               6,025
 ==================================================  ======
 
 A boundary's 700 link flops are two request links of 27 bits, two response
@@ -869,39 +871,31 @@ mutant excused. A short simulation shifts a pattern through each scan
 chain at both levels, and a four-state simulation checks that no control
 output is unknown after reset.
 
-Release 1.1: held-cycle count
------------------------------
+Held-cycle count
+----------------
 
-Release 1.1 adds ``HELD_SELECT`` and ``HELD_CYCLES`` (Interface, section
-Held-cycle count) to the register block. It is built as an ECO of the
-released top: the tile, its views and its layout stay as released, no port
-changes, and the released RTL and bench stay as they are. The change is the
-patch ``eco/release_1_1.patch``, which ``make eco-sources`` applies to a copy.
-
-Logic
-~~~~~
-
-The new logic is two modules, written so that the released logic needs no
-change beyond one gate on each of a few register pins.
+``HELD_SELECT`` and ``HELD_CYCLES`` (Interface, section Held-cycle count)
+belong to the register block. They came in release 1.1 as an ECO of the
+released top, and the next full spin took the same RTL and bench, so the
+logic below is the ECO's logic, now synthesized with the rest of the top.
 
 ``held_address`` sits beside the AXI address registers. Words 32 and 33
-(0x080 and 0x084) are not in the released decode, which would answer them
-with DECERR. The module shows them to that decode as words 16 and 17
+(0x080 and 0x084) are shown to the address decode as words 16 and 17
 (``STATUS[0]`` and ``STATUS[1]``) by changing bits 5 and 4 of each held
-address on their way from the address register, so the released decode
-sends them to the core domain and the released write decode leaves them
-alone, since ``STATUS`` is read-only. It also gives ``access_held``, the
-held bit of the address of the access in flight. The address registers hold
-still while their access is served, so ``access_held`` is stable when the
-core domain samples it, like the access index.
+address on their way from the address register, so the decode sends them
+to the core domain and the write decode leaves them alone, since
+``STATUS`` is read-only. It also gives ``access_held``, the held bit of the
+address of the access in flight. The address registers hold still while
+their access is served, so ``access_held`` is stable when the core domain
+samples it, like the access index.
 
 ``held_counter`` sits beside the register file. It registers
 ``access_held`` with the access index, decodes its own two registers from
 the request, the write flag, bit 0 of the index and the strobes, keeps the
 3-bit select, the registered held bit and the 32-bit saturating count, and
 merges its read value into the next value of the read-data register. The
-released read multiplexer still reads ``STATUS[0]`` or ``STATUS[1]`` for a
-held access, and the merge replaces that value.
+read multiplexer still reads ``STATUS[0]`` or ``STATUS[1]`` for a held
+access, and the merge replaces that value.
 
 The held bit of tile ``c`` is taken from the top's ``STATUS`` register of
 that tile (bit ``4c+1`` of ``status``), which sits beside the tile in the
@@ -910,49 +904,7 @@ the registered held bit sit at the north end, so the select sees every bit
 through the same number of registers and the lag is three cycles for every
 tile.
 
-Size
-~~~~
-
-The ECO's cells follow from the two modules, synthesised on their own, and
-from the wiring to the released registers.
-
-==================================================  ======
-new cells                                           count
-==================================================  ======
-flops: select 3, held bit 1, count 32, access 1     37
-count incrementer and saturation, select, decode    190
-and read merge (synthesis of ``held_counter``)
-address view (synthesis of ``held_address``)        16
-inverters on the QN pins of released registers      38
-inverters at the four changed address bits          4
-repeaters on the held bits, every 90 um             27
-clock leaf buffer                                   1
-planned total before repair                         313
-==================================================  ======
-
-The released flops have only a QN output, so every released register that
-the new logic reads gets one inverter beside it (8 status bits, 18 address
-bits, the write flag of the access, and 11 register-file bits). The held
-bit of tile 7 starts 608 um south of the counter, and a repeater every
-90 um gives 6 for it. The eight bits need 27. Repair of the routed ECO then
-adds a few sizing and hold cells, so the ECO's goal on added cells is the
-plan's upper figure of 500, with no released cell moved, removed or resized.
-About 80 released nets change their pins (38 register outputs, the 32
-read-data inputs, the four address bits, the clock parent, the scan links
-and their enable, the reset), so with the new cells' own nets about 400
-nets are routed again, against a goal of 600.
-
-Placement and clock
-~~~~~~~~~~~~~~~~~~~
-
-The released top is filled. Each new cell goes in place of the fill nearest
-to where its connections draw it, the counter just south of the register
-file at the north end of the column and the address view beside the
-address registers. The inverters sit beside their registers and the
-repeaters on a line 8 um west of the ``clk`` trunk, since wires beside the
-trunk slowed the taps through their coupling. Every released cell is
-locked. The new flops get a leaf buffer of their own, a copy of the leaf
-beside them on the same parent net in the register file's region (region
-0), so they see that region's delay and the same buffer. They join chain 32
-as one run, cut in where the chain steps from one leaf to the next nearest
-the new flops, so the chain stays in leaf order.
+The count adds 37 flops (select 3, held bit 1, count 32, access 1) to the
+top's 5,988, and about 200 gates for the incrementer, its saturation, the
+select, the decode and the read merge. The folded top synthesizes to
+12,005 cells with 6,025 registers.
