@@ -336,8 +336,10 @@ FF      0.77 V, 0 C     hold
 The chip should time the block at each corner with the block's Liberty view
 of that corner, or with the netlist and SPEF under the top's constraints.
 The sign-off checked setup and hold at all three corners in both modes.
-The margins that bind are setup at SS (+21.7 ps) and hold at FF (+2.7 ps),
-from the release run. The Liberty
+The margins that bind are setup at SS and hold at FF: +25.2 and +2.7 ps in
+release 1.1 (its release run). The setup figure was +21.7 ps in release
+1.0 on the same path, and the 3.5 ps came from the reference of the port
+budgets, not from the path (record ECO of release 1.1). The Liberty
 views model the ``func`` mode only, because they are written under the
 ``func`` constraints. Timing of scan shift at the chip needs the netlist,
 the SPEF and the constraints of ``shift`` in the repository.

@@ -69,7 +69,43 @@ Lines of that run's report::
 
 The worst paths of the whole top are released ones in both releases: setup
 at SS from ``fetch_width[15]`` into tile 2 and hold at FF from the
-watermark registers into the reset copy of tile 7. The new logic's worst
+watermark registers into the reset copy of tile 7.
+
+Two released figures moved although the ECO left their paths alone, and
+both moved through the reference of the port budgets. The constraints count
+every port budget from the register whose clock arrival is nearest the mean
+(``at_mean_arrival``). The held counter's 37 registers, at about 603 ps at
+SS, moved the mean ``clk`` arrival from 591.14 to 591.34 ps over 5,924
+registers, and the nearest register changed from
+``u_spine.g_link[5].u_link.rsp_south_data[202]`` to
+``u_watermark_regs.row[61]``. Both sit within 0.2 ps of the mean, but the
+new one has a narrower early-to-late window, so its late arrival is 3.5 ps
+earlier (631.6 against 635.1 ps). Every ``fetch_*`` path therefore starts
+3.5 ps earlier, and ``fetch_width[15]`` into tile 2 went from +21.7 to
++25.2 ps with the same stage delays, the same capture latency at
+``u_tile_2/clk`` (1,302.8 ps) and the same parasitics on its nets.
+
+=============================================  =============  =============
+sign-off setup report, SS                      release 1.0    release 1.1
+=============================================  =============  =============
+launch clock at the reference register         635.1 ps       631.6 ps
+data arrival at ``u_tile_2/fetch_width[1]``    1,175.1 ps     1,171.6 ps
+data required                                  1,196.8 ps     1,196.9 ps
+=============================================  =============  =============
+
+Flat hold at FF rose from +4.2 to +7.7 ps because the worst path changed.
+In release 1.0 it was ``seg_data[1439]`` from tile 4, counted from
+``u_watermark_regs.row[50]`` on the north part of the trunk, which shares
+only the root with the tile and so got 2.9 ps of common-path credit. The
+flat mean moved by 0.15 ps, the reference became
+``u_spine.g_link[3].u_link.rsp_north_data[121]`` on the tap that also
+clocks tile 4, the credit rose to 21.8 ps and that path now has +22.3 ps.
+The worst flat hold path of release 1.1 is ``axi_araddr[3]`` into
+``u_axi_interface.ar_addr[1]`` at +7.7 ps, 0.4 ps worse than in release 1.0
+through coupling to rerouted nets. Both results were run again from the two
+layouts with the project's flat timing and gave the recorded figures. A
+port budget can thus move by a few picoseconds when the mean arrival moves
+by a fraction of one, and such gains are not margin. The new logic's worst
 paths, on the flow's extraction after repair:
 
 =====================================================  ==============  ===========
