@@ -124,12 +124,24 @@ cycle  return path                                            tile
 2      response output register (``xrsp_out_*``)              server
 3      spine register                                         top
 4      rotator stage 1, straight from the spine register      requester
-5      rotator stage 2 and padding                            requester
+5      rotator shift and padding, segment register            requester
 6      segment output register (``seg_*``)                    requester
 =====  =====================================================  ============
 
 The segment leaves in cycle 6 against a limit of 10. The four spare cycles
-are kept as margin and are not spent elsewhere. For an unaligned row the
+are kept as margin and are not spent elsewhere. The interface states both
+paths exactly, and the bench holds the design to 8 and 6 cycles.
+
+The rotator's whole shift and the padding take cycle 5, from stage 1 into
+a register that holds the finished segment and its place (330 flops).
+Until release 1.1 the coarse shift ended cycle 4 in a 447-flop stage of
+350 shifted bits, masks and edge samples, and the fine shift and padding
+took cycle 5. At peak workload that stage is clocked in every cycle, and
+the power of the tile's registers at TT makes it the rotator's largest
+share (record Power by class and unit). The merged shift has +129 ps of
+setup at SS on the routed tile, so the narrower register costs no timing.
+Removing the stage altogether would make the return path 5 cycles, which
+the bench's ``latency`` run rejects (record Rotator stage). For an unaligned row the
 segment is completed by its second word, and cycle 0 is that word's. An
 aligned crossing block therefore shows its first segment 16 cycles after the
 descriptor is accepted (8 to the store, 2 in the store, 6 back).
@@ -276,9 +288,9 @@ store arbiter and request queues (2 x 4 x 26)       290     500          790
 store input, return queues (2 x 5 x 320), output    3,840   1,950        5,790
 local return path, 6 x (320 + 30 tag)               2,100   900          3,000
 stitch buffer (3 x 320), tag and order queues       1,450   750          2,200
-rotator, two stages, segment output and skid        1,780   2,900        4,680
+rotator, stage 1, segment, output and skid          1,671   2,900        4,571
 credits, status, clock gates and select buffers     40      1,250        1,290
-total after synthesis                               10,055  9,680        about 19,700
+total after synthesis                               9,946   9,680        about 19,600
 timing repair, hold buffers and clock tree                               about 4,200
 placed tile                                                              about 25,000
 ==================================================  ======  ===========  ============

@@ -1,8 +1,8 @@
 // Builds aligned segments from consecutive store words and drives the segment port.
 // Stage 1 keeps the last two words of a row. In an unaligned row the first word only fills
-// stage 1, and each later word completes a segment with the word before it. The shift is
-// split into a coarse and a fine step, one per stage, and the pad counts replace columns
-// outside the picture by the edge sample.
+// stage 1, and each later word completes a segment with the word before it. The shift and the
+// padding of columns outside the picture with the edge sample take one cycle, from stage 1
+// into stage 2, which holds the finished segment.
 module segment_rotator
   import tile_pkg::*;
 (
@@ -101,20 +101,33 @@ module segment_rotator
     end
   end
 
-  // stage 2
+  // fine shift and padding
+  logic [319:0] fine;
+  logic [319:0] padded;
+
+  assign fine = 320'(coarse >> (10 * fine_1));
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (lmask[i]) begin
+        padded[10*i +: 10] = low_1[9:0];
+      end else if (rmask[i]) begin
+        padded[10*i +: 10] = high_1[319:310];
+      end else begin
+        padded[10*i +: 10] = fine[10*i +: 10];
+      end
+    end
+  end
+
+  // stage 2: the finished segment
   logic         valid_2;
-  logic [349:0] coarse_2;
-  logic [1:0]   fine_2;
-  logic [31:0]  lmask_2;
-  logic [31:0]  rmask_2;
-  logic [9:0]   edge_low_2;
-  logic [9:0]   edge_high_2;
+  logic [319:0] segment_2;
   place_t       place_2;
-  logic         ready_3;
+  logic         skid_free;
   logic         load_2;
   logic         clk_2;
 
-  assign ready_2 = !valid_2 || ready_3;
+  assign ready_2 = !valid_2 || skid_free;
   assign load_2  = valid_1 && ready_2;
 
   always_ff @(posedge clk) begin
@@ -133,31 +146,8 @@ module segment_rotator
   );
 
   always_ff @(posedge clk_2) begin
-    coarse_2    <= coarse;
-    fine_2      <= fine_1;
-    lmask_2     <= lmask;
-    rmask_2     <= rmask;
-    edge_low_2  <= low_1[9:0];
-    edge_high_2 <= high_1[319:310];
-    place_2     <= place_1;
-  end
-
-  // fine shift and padding
-  logic [319:0] fine;
-  logic [319:0] padded;
-
-  assign fine = 320'(coarse_2 >> (10 * fine_2));
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (lmask_2[i]) begin
-        padded[10*i +: 10] = edge_low_2;
-      end else if (rmask_2[i]) begin
-        padded[10*i +: 10] = edge_high_2;
-      end else begin
-        padded[10*i +: 10] = fine[10*i +: 10];
-      end
-    end
+    segment_2 <= padded;
+    place_2   <= place_1;
   end
 
   // output register and skid register
@@ -176,8 +166,8 @@ module segment_rotator
   logic         out_clk;
   logic         skid_clk;
 
-  assign ready_3   = !skid_valid;
-  assign push      = valid_2 && ready_3;
+  assign skid_free = !skid_valid;
+  assign push      = valid_2 && skid_free;
   assign out_free  = !out_valid || seg_ready;
   assign out_load  = out_free && (skid_valid || push);
   assign skid_load = !out_free && push;
@@ -209,7 +199,7 @@ module segment_rotator
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data  <= padded;
+    skid_data  <= segment_2;
     skid_place <= place_2;
   end
 
@@ -221,7 +211,7 @@ module segment_rotator
   );
 
   always_ff @(posedge out_clk) begin
-    seg_data  <= skid_valid ? skid_data : padded;
+    seg_data  <= skid_valid ? skid_data : segment_2;
     out_place <= skid_valid ? skid_place : place_2;
   end
 
