@@ -20,6 +20,8 @@ include tools/tools.mk
 -include flow/tile_back.mk
 -include flow/top.mk
 -include flow/top_back.mk
+-include flow/repair_nets.mk
+-include flow/power.mk
 -include tests/checks.mk
 -include tests/held_bench.mk
 
