@@ -137,3 +137,37 @@ tile-density: $(TILE_BUILD)/final.def flow/tile_density.tcl
 	        || { tail -n 20 $(TILE_BUILD)/logs/density_$$stage.log; exit 1; }; \
 	    cat $(TILE_REPORTS)/density_$$stage.txt; \
 	done
+
+# Clock skew, insertion delay and latency by clock gate, one corner a session. The routed tile is
+# read with its SPEF; TILE_CLOCK_STAGE=cts reads cts.odb with placement parasitics instead.
+TILE_CLOCK_STAGE ?= final
+tile_clock_cts = $(filter cts,$(TILE_CLOCK_STAGE))
+tile_clock_input = $(TILE_BUILD)/$(if $(tile_clock_cts),cts.odb,final.def)
+tile_clock_db = $(TILE_BUILD)/$(if $(tile_clock_cts),cts,final).odb
+tile_clock_spef = $(if $(tile_clock_cts),,$(TILE_BUILD)/final.spef)
+
+# clock_report corner, database, SPEF, report, log
+define clock_report
+	REPORT_CORNER=$(1) REPORT_LIBS='$(ASAP7_LIBS_$(1))' REPORT_DB=$(2) REPORT_SPEF=$(3) \
+	    REPORT_SDC=$(TILE_SDC) REPORT_OUT=$(4) $(PNR_RUN) flow/tile_clock_report.tcl > $(5) 2>&1
+endef
+
+define tile_clock_report
+	@$(call clock_report,$(1),$(tile_clock_db),$(tile_clock_spef),$(TILE_REPORTS)/clock_$(TILE_CLOCK_STAGE)_$(1).txt,$(TILE_BUILD)/logs/clock_$(TILE_CLOCK_STAGE)_$(1).log) \
+	    || { tail -n 20 $(TILE_BUILD)/logs/clock_$(TILE_CLOCK_STAGE)_$(1).log; exit 1; }
+	@grep -E '^(SS|FF): skew' $(TILE_BUILD)/logs/clock_$(TILE_CLOCK_STAGE)_$(1).log
+
+endef
+
+.PHONY: tile-clock-report tile-clock-report-bad
+tile-clock-report: $(tile_clock_input) flow/tile_clock_report.tcl
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_REPORTS)
+	$(foreach corner,SS FF,$(call tile_clock_report,$(corner)))
+
+# The bad case names a SPEF that the finish stage never writes, so the report must stop
+tile-clock-report-bad: $(TILE_BUILD)/final.def flow/tile_clock_report.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	@if $(call clock_report,SS,$(TILE_BUILD)/final.odb,$(TILE_BUILD)/missing.spef,$(TILE_BUILD)/clock_bad.txt,$(TILE_BUILD)/logs/clock_bad.log); then \
+	    echo "the report passed without its SPEF"; exit 1; fi
+	@grep -m 1 'missing input' $(TILE_BUILD)/logs/clock_bad.log
+	@echo "the report failed on the missing SPEF, as it must"

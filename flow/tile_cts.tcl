@@ -15,6 +15,38 @@ source $platform/setRC.tcl
 set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Clock gates at the centre of their registers
+# A 320-bit entry spans every lane band, so its gate belongs mid-core, not beside the entry's
+# control logic where placement left it. Each subtree then starts in the middle of its loads.
+set block [ord::get_db_block]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    set box [$gate getBBox]
+    $gate setLocation \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$box getDX] / 2}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$box getDY] / 2}]
+}
+detailed_placement
+check_placement
+
+# Scan chains by clock gate
+# Before the tree, the net at a flop's clock pin is its gate's output, so each chain walks one
+# entry at a time. The leaves that it then steps between hang below the same gate, and the path
+# they share takes most of the derated difference off the link's hold check.
+source flow/scan_order.tcl
+set scan_pairs {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
+order_scan_chains $scan_pairs
+
 # The platform prices clock wires at the thin layers' resistance. The tree is routed on M4 to
 # M6, so we estimate it with M5.
 set_wire_rc -clock -layer M5
@@ -32,9 +64,6 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # Scan chains in leaf order
-source flow/scan_order.tcl
-set scan_pairs {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend scan_pairs [list "scan_in\[$chain\]" "scan_out\[$chain\]"] }
 order_scan_chains $scan_pairs
 
 # Port budgets count from the mean arrival of the built tree
