@@ -84,7 +84,9 @@ for {set c 0} {$c < 8} {incr c} {
 }
 
 # Placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The placer's own buffering passes are not kept. At this top they left about 13,000 buffers,
+# where the repair after placement puts in some 6,500 for the limits alone.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.6 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 repair_design
