@@ -45,6 +45,13 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
+# Clock gates on register enables, with the library gate that the RTL's own gates use
+set gating [setting SYNTH_CLOCK_GATING none]
+if {$gating ne "none"} {
+    unset_dont_use $gating
+    set_clock_gating -cells $gating -min_bits [setting SYNTH_CLOCK_GATING_BITS 8]
+}
+
 # Build
 synthesize -effort [setting SYNTH_EFFORT medium] -stages [setting SYNTH_STAGES]
 
