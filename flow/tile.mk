@@ -24,6 +24,12 @@ ASAP7_LIBS_FF := $(strip $(call asap7_libs,FF,$(ASAP7_VT)))
 # clock gates are placed by the flow or the RTL alone, and DFFHQx4 has no scan twin.
 ASAP7_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
+# Synthesis puts clock gates on the tile's register enables. The entries of the small queues, the
+# sequencers' runs and positions and the splitter's cut fields, about 1,270 flops, were clocked in
+# every cycle, and the gates take 1.2 mW off each tile at peak workload (record Power by class
+# and unit).
+TILE_CLOCK_GATING := ICGx1_ASAP7_75t_R
+
 TILE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_REPORTS=$(TILE_REPORTS) THREADS=$(TILE_THREADS) \
     TILE_SDC=$(TILE_SDC) TILE_DONT_USE='$(ASAP7_DONT_USE)'
 
@@ -32,7 +38,7 @@ TILE_ENV = TILE_BUILD=$(TILE_BUILD) TILE_REPORTS=$(TILE_REPORTS) THREADS=$(TILE_
 # after a real change and not after a mere touch or a fresh checkout.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(ASAP7_LIBS_SS) $(ASAP7_DONT_USE)'; sha256sum $(filter-out tile-always,$^); } | sha256sum > $@.new
+	@{ echo '$(ASAP7_LIBS_SS) $(ASAP7_DONT_USE) $(TILE_CLOCK_GATING)'; sha256sum $(filter-out tile-always,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -59,7 +65,7 @@ $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
 	@echo "tile: synthesis"
 	@rm -rf $(TILE_BUILD)/synth_stages
 	@start=$$(date +%s); \
-	SYNTH_TOP=stitch_tile SYNTH_FILELIST=$(TILE_FILELIST) SYNTH_LIBS='$(ASAP7_LIBS_SS)' \
+	SYNTH_CLOCK_GATING=$(TILE_CLOCK_GATING) SYNTH_TOP=stitch_tile SYNTH_FILELIST=$(TILE_FILELIST) SYNTH_LIBS='$(ASAP7_LIBS_SS)' \
 	SYNTH_DONT_USE='$(ASAP7_DONT_USE)' SYNTH_SDC=$(TILE_SDC) SYNTH_OUT=$@ \
 	SYNTH_REPORTS=$(TILE_REPORTS) SYNTH_STAGES=$(TILE_BUILD)/synth_stages SYNTH_THREADS=$(TILE_THREADS) \
 	$(SYNTH_RUN) > $(TILE_BUILD)/logs/synth.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/synth.log; exit 1; }; \
