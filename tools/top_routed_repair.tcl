@@ -5,13 +5,13 @@ proc routed_route_args {} {
     list -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1]
 }
 
-# Setup, then hold, on extracted parasitics
+# Setup on the router's own extraction. Hold is left to the repair on the sign-off's
+# extraction that follows (flow/top_hold.tcl).
 proc repair_routed_paths {} {
     repair_routed_timing \
         -extract_args [list -ext_model_file $::extraction_rules] \
         -setup_margin $::setup_margin \
-        -hold_margin $::hold_margin \
-        -hold_args {-hold_missed_only} \
+        -skip_hold \
         -route_args [routed_route_args] \
         -more_rounds
 }
