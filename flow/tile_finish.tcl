@@ -40,6 +40,9 @@ vias_for_extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+# The port budgets count from the register nearest the mean arrival, picked on these parasitics
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/final_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/final_hold.txt
 report_clock_skew -digits 1 > $reports/final_skew.txt

@@ -21,7 +21,7 @@ define top_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_REPORTS)/run_times.txt
 endef
 
-.PHONY: top-cts top-route top-repair top-final top-gds top-signoff check-flat check-flat-bad \
+.PHONY: top-cts top-route top-repair top-hold top-final top-gds top-signoff check-flat check-flat-bad \
     check-ir-positions check-ir-positions-bad top-image-routed top-views
 
 # Clock trees, the axi_clk delay chain and repair
@@ -50,8 +50,26 @@ $(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_repair.stamp
 	@grep -E '^(leaf|axi_clk at|port registers)' $(TOP_BUILD)/logs/7_repair.log || true
 top-repair: $(TOP_BUILD)/7_repair.odb
 
+# Hold repair on the sign-off's own extraction, which OpenROAD's extractor makes from the DEF
+RC_RUN = openroad -no_init -no_splash -threads 1 -exit
+$(TOP_BUILD)/7_repair.def: $(TOP_BUILD)/7_repair.odb ;
+$(TOP_BUILD)/7_repair_signoff_rc.spef: $(TOP_BUILD)/7_repair.def flow/signoff_rc.tcl flow/via_resistance.tcl
+	@echo "top: sign-off extraction"
+	@RC_DEF=$< RC_SPEF=$@ RC_EXTRA_LEFS=$(TOP_TILE_VIEWS)/stitch_tile.lef $(RC_RUN) flow/signoff_rc.tcl \
+	    > $(TOP_BUILD)/logs/7_signoff_rc.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/7_signoff_rc.log; rm -f $@; exit 1; }
+
+$(TOP_BUILD)/7_hold.stamp: $(TOP_BUILD)/7_repair.odb $(TOP_BUILD)/7_repair_signoff_rc.spef flow/top_hold.tcl flow/top_clock_balance.tcl tools/hold_repair.tcl \
+    $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+	$(top_stamp)
+$(TOP_BUILD)/7_hold.odb: $(TOP_BUILD)/7_hold.stamp
+	$(call top_back_stage,7_hold,hold)
+	@grep '^u_tile' $(TOP_REPORTS)/7_hold_tiles.txt
+	@head -n 2 $(TOP_REPORTS)/7_hold_before.txt
+	@cat $(TOP_REPORTS)/7_hold_after.txt
+top-hold: $(TOP_BUILD)/7_hold.odb
+
 # Fill, routing check, final database and extracted timing
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_repair.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_hold.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.stamp
 	$(call top_back_stage,8_final,finish)
@@ -178,3 +196,10 @@ top-cell-classes: $(TOP_BUILD)/final.def flow/report_cell_classes.tcl
 top-cell-classes-bad: $(TOP_BUILD)/final.def flow/report_cell_classes.tcl
 	@mkdir -p $(TOP_BUILD)/logs
 	$(call cell_classes_bad,top,$(TOP_BUILD)/synth.v,$(TOP_BUILD)/synth_gate_missing.v,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/logs/cell_classes_bad.log)
+
+# The committed bump feed points must match the grid stage's
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/2_pdn.odb
+	@if ! cmp -s $(TOP_BUILD)/power_sources.toml <(tail -n +4 signoff/stitch_top_bumps.toml); then \
+	    echo "signoff/stitch_top_bumps.toml differs from $(TOP_BUILD)/power_sources.toml: copy it there below the header"; exit 1; fi
+	@echo "signoff/stitch_top_bumps.toml matches the grid"

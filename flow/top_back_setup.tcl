@@ -32,9 +32,13 @@ set cts_max_skew 30
 set cts_max_slew 50
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
-# Repair aims this far past zero (ps)
+# Repair aims this far past zero (ps). The last repair, on the sign-off's extraction, aims at
+# the release's own floors of 15 ps for setup and 5 ps for hold, with a picosecond for the
+# routing of its own cells.
 set setup_margin 0
 set hold_margin 8
+set signoff_setup_margin 15
+set signoff_hold_margin 6
 
 # Fill, widest first, in both flavours, since a filler must match the implant of its row
 set fill_cells {}

@@ -2,7 +2,7 @@
 
 source flow/top_back_setup.tcl
 source flow/top_clock_balance.tcl
-load_stage 7_repair
+load_stage 7_hold
 
 # Fill
 filler_placement $fill_cells
@@ -32,6 +32,9 @@ vias_for_extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $top_build/final.spef
 read_spef $top_build/final.spef
+# The port budgets count from the register nearest the mean arrival, picked on these parasitics
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/8_final_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/8_final_hold.txt
 report_clock_skew -digits 1 > $reports/8_final_skew.txt

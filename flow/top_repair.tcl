@@ -1,5 +1,5 @@
 # Top repair of the routed layout on extracted parasitics: the axi_clk
-# chain, then setup and hold
+# chain, then setup
 
 source flow/top_back_setup.tcl
 source flow/top_clock_balance.tcl
@@ -26,6 +26,7 @@ if {$trim} {
     detailed_route {*}[routed_route_args] -verbose 0
 }
 
-# Setup and hold, with the router's own command, kept with the tools
+# Setup, with the router's own command, kept with the tools; hold follows in 7_hold
 repair_routed_paths
 write_db $top_build/7_repair.odb
+write_def $top_build/7_repair.def
