@@ -171,3 +171,12 @@ tile-clock-report-bad: $(TILE_BUILD)/final.def flow/tile_clock_report.tcl
 	    echo "the report passed without its SPEF"; exit 1; fi
 	@grep -m 1 'missing input' $(TILE_BUILD)/logs/clock_bad.log
 	@echo "the report failed on the missing SPEF, as it must"
+
+# Sign-off feed points of the tile from the grid stage's report. The committed copy must match.
+.PHONY: tile-power-sources
+tile-power-sources: $(TILE_BUILD)/grid.odb flow/tile_power_sources.py
+	python3 flow/tile_power_sources.py $(TILE_REPORTS)/grid.txt $(TILE_BUILD)/power_sources.toml
+	@if ! cmp -s $(TILE_BUILD)/power_sources.toml signoff/stitch_tile_sources.toml; then \
+	    diff $(TILE_BUILD)/power_sources.toml signoff/stitch_tile_sources.toml | head -n 6; \
+	    echo "signoff/stitch_tile_sources.toml differs from the grid: copy $(TILE_BUILD)/power_sources.toml there"; exit 1; fi
+	@echo "signoff/stitch_tile_sources.toml matches the grid"

@@ -24,8 +24,9 @@ set placement_growth 0.05
 
 # Core width and height in um, fixed so that the top's tile views, channels and M7 straps stay
 # put while the RTL settles. The check holds placement to 54 +- 2 points in it; an empty list
-# sizes the core from the netlist instead.
-set frozen_core {95.256 114.48}
+# sizes the core from the netlist instead. Release 1.2 takes the routed tile's 5,843 um2 of
+# cells and taps at 54% and height over width 1.2 (Specification, section Tile outline).
+set frozen_core {94.932 113.94}
 
 # Pins
 set lane_count 32
