@@ -3,6 +3,7 @@
 module spine (
   input  logic           clk,
   input  logic [6:0]     rst_n,
+  input  logic [6:0]     gate_rst_n,
   input  logic           scan_en,
 
   // tile outputs
@@ -43,6 +44,7 @@ module spine (
     spine_link u_link (
       .clk                     (clk),
       .rst_n                   (rst_n[b]),
+      .gate_rst_n              (gate_rst_n[b]),
       .scan_en                 (scan_en),
       .north_xreq_out_valid    (xreq_out_valid[b]),
       .north_xreq_out_south    (xreq_out_south[b]),

@@ -3,6 +3,7 @@
 module spine_link (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_rst_n,
   input  logic         scan_en,
 
   // from the north tile
@@ -141,21 +142,22 @@ module spine_link (
   end
 
   // Valids and credits are held at 0 from the edge at which the link's reset
-  // asserts, not one cycle later as the registers alone would give.
-  assign south_xreq_n_valid = req_south_valid & rst_n;
+  // asserts, not one cycle later as the registers alone would give. gate_rst_n
+  // is a copy of rst_n that drives these gates alone.
+  assign south_xreq_n_valid = req_south_valid & gate_rst_n;
   assign south_xreq_n_addr = req_south_addr;
-  assign north_xreq_s_valid = req_north_valid & rst_n;
+  assign north_xreq_s_valid = req_north_valid & gate_rst_n;
   assign north_xreq_s_addr = req_north_addr;
 
-  assign south_rsp_valid = rsp_south_valid & rst_n;
+  assign south_rsp_valid = rsp_south_valid & gate_rst_n;
   assign south_rsp_select = rsp_south_valid;
   assign south_rsp_data = rsp_south_data;
-  assign north_rsp_valid = rsp_north_valid & rst_n;
+  assign north_rsp_valid = rsp_north_valid & gate_rst_n;
   assign north_rsp_data = rsp_north_data;
 
-  assign north_xcredit_req_s_in = credit_req_north & rst_n;
-  assign south_xcredit_req_n_in = credit_req_south & rst_n;
-  assign north_xcredit_rsp_s_in = credit_rsp_north & rst_n;
-  assign south_xcredit_rsp_n_in = credit_rsp_south & rst_n;
+  assign north_xcredit_req_s_in = credit_req_north & gate_rst_n;
+  assign south_xcredit_req_n_in = credit_req_south & gate_rst_n;
+  assign north_xcredit_rsp_s_in = credit_rsp_north & gate_rst_n;
+  assign south_xcredit_rsp_n_in = credit_rsp_south & gate_rst_n;
 
 endmodule

@@ -85,6 +85,7 @@ module stitch_top (
   logic [7:0] rst_n_tile;
   logic [7:0] rst_n_port;
   logic [6:0] rst_n_link;
+  logic [6:0] rst_n_gate;
   logic       rst_n_regs;
 
   for (genvar c = 0; c < 8; c++) begin : g_core_reset
@@ -105,6 +106,8 @@ module stitch_top (
     );
   end
 
+  // A link's valids and credits are cleared by a copy of their own, since the copy that resets
+  // the link's 700 registers reaches them only through its whole buffer tree.
   for (genvar b = 0; b < 7; b++) begin : g_link_reset
     reset_copy u_link_copy (
       .clk        (clk),
@@ -112,6 +115,14 @@ module stitch_top (
       .rst_n_pin  (rst_n),
       .test_mode  (test_mode),
       .rst_n      (rst_n_link[b])
+    );
+
+    reset_copy u_gate_copy (
+      .clk        (clk),
+      .rst_n_sync (rst_n_core),
+      .rst_n_pin  (rst_n),
+      .test_mode  (test_mode),
+      .rst_n      (rst_n_gate[b])
     );
   end
 
@@ -162,6 +173,7 @@ module stitch_top (
   spine u_spine (
     .clk               (clk),
     .rst_n             (rst_n_link),
+    .gate_rst_n        (rst_n_gate),
     .scan_en           (scan_en),
     .xreq_out_valid    (xreq_out_valid),
     .xreq_out_south    (xreq_out_south),
