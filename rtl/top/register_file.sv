@@ -233,23 +233,16 @@ module register_file (
 
   assign stripe_bound = {pic_height, stripe_first};
 
+  // The copies take no reset of their own. They load the registers above in every cycle, so
+  // one clock into a reset they hold the reset values too, while the tiles are still in reset.
+  // A reset here ran the register block's reset down the whole column.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 8; c++) begin
-        cfg_enable[c] <= 1'b1;
-        cfg_pic_width[c*13 +: 13] <= WIDTH_8K;
-        cfg_pic_height[c*13 +: 13] <= HEIGHT_8K;
-        cfg_row_first[c*13 +: 13] <= 13'(STRIPE_8K * c);
-        cfg_row_end[c*13 +: 13] <= 13'(STRIPE_8K * (c + 1));
-      end
-    end else begin
-      for (int c = 0; c < 8; c++) begin
-        cfg_enable[c] <= enable;
-        cfg_pic_width[c*13 +: 13] <= pic_width;
-        cfg_pic_height[c*13 +: 13] <= pic_height;
-        cfg_row_first[c*13 +: 13] <= stripe_bound[c];
-        cfg_row_end[c*13 +: 13] <= stripe_bound[c+1];
-      end
+    for (int c = 0; c < 8; c++) begin
+      cfg_enable[c] <= enable;
+      cfg_pic_width[c*13 +: 13] <= pic_width;
+      cfg_pic_height[c*13 +: 13] <= pic_height;
+      cfg_row_first[c*13 +: 13] <= stripe_bound[c];
+      cfg_row_end[c*13 +: 13] <= stripe_bound[c+1];
     end
   end
 
