@@ -50,26 +50,30 @@ $(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/7_repair.stamp
 	@grep -E '^(leaf|axi_clk at|port registers)' $(TOP_BUILD)/logs/7_repair.log || true
 top-repair: $(TOP_BUILD)/7_repair.odb
 
-# Hold repair on the sign-off's own extraction, which OpenROAD's extractor makes from the DEF
+# Setup and hold repair on the sign-off's own extraction, which OpenROAD's extractor makes from
+# the DEF, in two rounds
 RC_RUN = openroad -no_init -no_splash -threads 1 -exit
 $(TOP_BUILD)/7_repair.def: $(TOP_BUILD)/7_repair.odb ;
-$(TOP_BUILD)/7_repair_signoff_rc.spef: $(TOP_BUILD)/7_repair.def flow/signoff_rc.tcl flow/via_resistance.tcl
-	@echo "top: sign-off extraction"
+$(TOP_BUILD)/7_hold1.def: $(TOP_BUILD)/7_hold1.odb ;
+$(TOP_BUILD)/%_signoff_rc.spef: $(TOP_BUILD)/%.def flow/signoff_rc.tcl flow/via_resistance.tcl
+	@echo "top: sign-off extraction of $*"
 	@RC_DEF=$< RC_SPEF=$@ RC_EXTRA_LEFS=$(TOP_TILE_VIEWS)/stitch_tile.lef $(RC_RUN) flow/signoff_rc.tcl \
-	    > $(TOP_BUILD)/logs/7_signoff_rc.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/7_signoff_rc.log; rm -f $@; exit 1; }
+	    > $(TOP_BUILD)/logs/$*_signoff_rc.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$*_signoff_rc.log; rm -f $@; exit 1; }
 
-$(TOP_BUILD)/7_hold.stamp: $(TOP_BUILD)/7_repair.odb $(TOP_BUILD)/7_repair_signoff_rc.spef flow/top_hold.tcl flow/top_clock_balance.tcl tools/hold_repair.tcl \
-    $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+HOLD_INPUTS = flow/top_hold.tcl tools/hold_repair.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/7_hold1.stamp: $(TOP_BUILD)/7_repair.odb $(TOP_BUILD)/7_repair_signoff_rc.spef $(HOLD_INPUTS)
 	$(top_stamp)
-$(TOP_BUILD)/7_hold.odb: $(TOP_BUILD)/7_hold.stamp
-	$(call top_back_stage,7_hold,hold)
-	@grep '^u_tile' $(TOP_REPORTS)/7_hold_tiles.txt
-	@head -n 2 $(TOP_REPORTS)/7_hold_before.txt
-	@cat $(TOP_REPORTS)/7_hold_after.txt
-top-hold: $(TOP_BUILD)/7_hold.odb
+$(TOP_BUILD)/7_hold2.stamp: $(TOP_BUILD)/7_hold1.odb $(TOP_BUILD)/7_hold1_signoff_rc.spef $(HOLD_INPUTS)
+	$(top_stamp)
+$(TOP_BUILD)/7_hold%.odb: TOP_BACK_ENV += HOLD_ROUND=$*
+$(TOP_BUILD)/7_hold%.odb: $(TOP_BUILD)/7_hold%.stamp
+	$(call top_back_stage,7_hold$*,hold)
+	@cat $(TOP_REPORTS)/7_hold$*_before.txt | head -n 2
+	@cat $(TOP_REPORTS)/7_hold$*_after.txt
+top-hold: $(TOP_BUILD)/7_hold2.odb
 
 # Fill, routing check, final database and extracted timing
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_hold.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_hold2.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.stamp
 	$(call top_back_stage,8_final,finish)

@@ -7,9 +7,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Timing at SS
+# Timing at SS, by sizing alone
+# Under ideal clocks the repair buffered 8,000 nets at once for some forty late ends, most of
+# them on paths that met. Buffers wait for the repair behind the clock tree, which times the
+# real clocks and buffers only where sizing could not close.
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffering
 detailed_placement
 check_placement -verbose
 
