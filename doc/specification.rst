@@ -299,6 +299,15 @@ Each stitch-buffer entry costs 320 flops and a mux level, about 700 placed
 cells, so ``STITCH_DEPTH`` 2 and 4 give about 24,300 and 25,700. Tap cells
 are physical only and are not counted.
 
+The RTL gates the clocks of the 320-bit stores entry by entry. Synthesis
+also puts clock gates on every other enable of eight bits or more: the
+entries of the small queues, the sequencers' runs and positions and the
+splitter's cut fields, 1,268 flops behind 204 gates. These registers were
+clocked in every cycle of the peak workload whether or not they loaded,
+and their gates take the tile from 16.90 to 15.70 mW at TT (record Power
+by class and unit). The enable multiplexers go with them, so the tile
+synthesizes to 24,595 cells instead of 25,919.
+
 The top's own logic is the spine links, the response merge, the watermark
 registers, the configuration and counters, and the AXI4-Lite interface. Its
 flops follow from the RTL's register widths, and the top's synthesized
@@ -317,9 +326,9 @@ status and error flags, 8 x (4 + 1)                 40
 error counters, 8 x 16                              128
 register access in the core domain                  70
 AXI4-Lite interface (``axi_clk``)                   99
-reset synchronisers (2 x 2) and reset copies (24)   28
+reset synchronisers (2 x 2) and reset copies (31)   35
 held-cycle count (section Held-cycle count)         37
-total                                               6,025
+total                                               6,032
 ==================================================  ======
 
 A boundary's 700 link flops are two request links of 27 bits, two response
@@ -330,8 +339,9 @@ are the request, write, acknowledge, index (5), strobes (4), write data (26,
 since six bits of the word have no field) and read data (32). The AXI
 interface holds two 10-bit addresses, the write data, strobes and index of
 the access, the read data, two responses and eight state flags. The reset
-copies are one per tile, one per core's west ports, one per spine link and
-one for the register block.
+copies are one per tile, one per core's west ports, two per spine link
+(one for its registers and one for the gates that clear its valids and
+credits) and one for the register block.
 
 The other cells of the same netlist, by kind:
 
@@ -427,6 +437,15 @@ width 1.197), a core of 95.256 by 114.480 um, which places at 53.2% and
 routes at 58.9% after the clock tree and hold buffers. From the freeze on,
 an RTL change needs a reason from a report, a review finding or a failing
 test.
+
+Release 1.2 derives the outline again. Synthesis puts clock gates on the
+registers' enables (section Size), which with the narrower rotator stage
+brings the routed tile's cells and taps down to 5,843 um2, so the frozen
+core would hold them at 53.6%. At 54% and height over width 1.2 that area
+gives a core of 94.932 by 113.940 um (1,758 sites by 422 rows) and a die
+of 97.092 by 116.100 um, on which the routed tile comes to 54.0%. The
+lane bands shrink from 3.296 to 3.279 um and still hold their 20 pins on
+each edge.
 
 Pin bands
 ~~~~~~~~~
@@ -597,10 +616,22 @@ its timing view (259 ps at SS, 138 ps at FF). The step of a BUFx2 leaves
 each group within about 8 ps of its tile at SS. Buffers track buffers from
 corner to corner, so the match found at SS holds at FF too.
 
-The tile's own tree is built by the tree builder. Its scan chains are put
-in clock-leaf order once that tree is built, so that a scan link joins two
-flops on one leaf and sees no skew, and the top's chains are ordered the
-same way.
+The tile's own tree is built by the tree builder from the register banks.
+Each clock gate is first moved to the centre of the registers it gates,
+which for a 320-bit entry is mid-core, since an entry spans every lane
+band. The scan chains are ordered by clock gate before the tree and by
+leaf after it, so that each chain walks one entry at a time and a link
+between leaves shares the path down to their gate. Skew among the tile's
+registers at SS, without derates and with the common path removed, is
+about 24 ps, against 72 ps of spread from the earliest early to the latest
+late arrival with the 5% derates (``make tile-clock-report``). The top's
+chains are ordered by leaf in the same way.
+
+The top's trees are balanced on the router's extraction, which reads
+clock and data nets differently from the sign-off's. The last repair of
+the routed top therefore runs on a SPEF from the sign-off's extractor, in
+two rounds, and repairs setup to 15 ps and hold to 6 ps there (record
+Hold at the top against the sign-off's extraction).
 
 ``axi_clk`` reaches its hundred registers by a tree of its own beside its
 port on the north edge. The crossing registers on the ``clk`` side sit in
