@@ -35,6 +35,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# Test enable of the clock gates that synthesis put in
+# Synthesis ties their SE pin low, which would stop the clock of their flops in shift. The
+# RTL's own gates take scan_en, and these take it too.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "clock gates given scan_en: $opened"
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
