@@ -5,7 +5,11 @@ proc read_lengths {path pattern first} {
     set lengths {}
     foreach line [split [read $file] \n] {
         if {[regexp $pattern $line -> chain flops]} {
-            if {[dict exists $lengths $chain]} { error "$path gives chain $chain twice" }
+            # The tile's chains are ordered twice, by clock gate and then by leaf, and give the
+            # same lengths each time
+            if {[dict exists $lengths $chain] && [dict get $lengths $chain] != $flops} {
+                error "$path gives chain $chain as [dict get $lengths $chain] and as $flops flops"
+            }
             dict set lengths $chain $flops
         }
     }
