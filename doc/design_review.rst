@@ -362,3 +362,92 @@ Building the ECO found one more fault, which is kept here in the same form.
        feeds both the hold path and the decode is looked through, and its
        decode loads are moved one by one.
      - ``equiv`` and ``rtl`` of the ECO's final netlist.
+
+Release 1.2: power and area recovery
+------------------------------------
+
+The plan of the full spin after release 1.1 was reviewed in the same way
+before it was built. P6 was found while P2 was being fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - Removing the top's port buffers breaks hold. The top's BUFx2
+       (12.2 ps at FF with the early derate) covers the 10 ps by which a
+       tile's registers may lag the top's, so a ``store_rsp_data`` path
+       that the tile signs off at +6.1 ps reads about -4 ps at the top, and
+       the cores' output hold at ``seg_data`` falls to about zero.
+     - The tile's west minimum delays were derived again for each of three
+       arrangements with one buffer per crossing and the cells counted at
+       both levels. None saves cells at both: without the tile's buffers
+       the top adds 3,779 repair and hold cells, without the top's the
+       outputs fail hold at SS by 18.6 ps, and without the top's input
+       buffers alone the flow puts them back, because the sign-off's
+       ``electrical`` check wants a buffer at every port of each level.
+       Both buffers stay and the west minimum delays stay at 0 ps.
+     - Record Port buffers at the tile crossings (trials A, B and C with
+       their cell counts and the failing paths); ``electrical`` and
+       ``slack`` of both levels' sign-off.
+   * - P2
+     - high
+     - The listed physical fixes cannot reach 155 mW. The flops clocked in
+       every cycle at peak workload are untouched by them.
+     - Power broken down by class and unit first. A 320-bit stage of the
+       rotator was taken out in the RTL and then narrowed instead (P6).
+       The breakdown showed about 1,270 flops of small queues, runs,
+       positions and cut fields clocked in every cycle with no gate, and
+       synthesis now gates their enables. The tile went from 17.17 to
+       15.58 mW. The target stays at 155 mW.
+     - ``make tile-power-classes`` and ``top-power-classes`` with their bad
+       cases; record Power by class and unit; ``power`` of both levels'
+       sign-off.
+   * - P3
+     - medium
+     - The plan put a 155 mW goal in the locked top limits, which hold no
+       power goal, and the top's ``power_mw`` was read as the top's own
+       cells only.
+     - ``power_mw`` of the top counts the eight tiles at their own runs'
+       power. The target stays out of the limits, as the release's own.
+     - README, section Release 1.2, against the top sign-off's
+       ``power_mw``.
+   * - P4
+     - medium
+     - A 25 ps spread cannot be met as measured: the 72 ps runs from the
+       earliest early to the latest late arrival with 5% derates, which a
+       perfect tree of 250 ps still spreads over 25 ps.
+     - Skew is reported with the common path removed and without
+       derates, with the derated spread beside it. The tree is built from
+       the register banks: each gate at the centre of its entry, chains
+       ordered by gate and then by leaf. A tighter bound on the builder
+       reached 15 ps but cost 0.44 mW a tile in clock buffers, and was not
+       kept.
+     - ``make tile-clock-report`` (bad case: a missing SPEF) at SS and FF;
+       ``make tile-hold-report`` for hold cells by class.
+   * - P5
+     - medium
+     - A +15 ps setup floor at each level lets the top fail where a tile
+       boundary path is sized down to +15 ps in the tile's own view.
+     - No pass recovers area or power by sizing cells down after routing,
+       at either level. The repairs' own moves are judged on the top's
+       sign-off and on flat timing, against the +15 ps floor at each.
+     - Top sign-off ``slack`` at SS; ``make check-flat``.
+   * - P6
+     - medium
+     - The locked bench fixes timing facts: its held-cycle windows assume
+       the request path's 8 cycles, its run at ``STITCH_DEPTH`` 2 expects
+       600 to 720 per mille, and its ``latency`` run states the return
+       path as exactly 6 cycles. Rotator stage 2 taken out made the return
+       path 5 cycles and failed ``latency``.
+     - The request path and the return path stay as they are. Stage 2 is
+       kept as the register of the finished segment, 330 flops instead of
+       447, with the whole shift in the cycle before it.
+     - Bench runs ``latency``, ``registers``, ``corereset`` and the run at
+       ``STITCH_DEPTH`` 2; record Rotator stage.
