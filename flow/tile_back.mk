@@ -22,7 +22,7 @@ define tile_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_REPORTS)/run_times.txt
 endef
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff tile-image-routed
+.PHONY: tile-cts tile-route tile-hold tile-final tile-gds tile-final-views tile-signoff tile-image-routed
 
 # Clock tree and repair
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/placed.def flow/tile_cts.tcl flow/scan_order.tcl tools/cts_bounds.tcl tools/hold_repair.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
@@ -40,8 +40,23 @@ $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.stamp
 	@cat $(TILE_REPORTS)/groute_summary.txt
 tile-route: $(TILE_BUILD)/routed.odb
 
+# Hold repair on the sign-off's own extraction, which OpenROAD's extractor makes from the DEF
+TILE_RC_RUN = openroad -no_init -no_splash -threads 1 -exit
+$(TILE_BUILD)/routed.def: $(TILE_BUILD)/routed.odb ;
+$(TILE_BUILD)/routed_signoff_rc.spef: $(TILE_BUILD)/routed.def flow/signoff_rc.tcl flow/via_resistance.tcl
+	@echo "tile: sign-off extraction"
+	@RC_DEF=$< RC_SPEF=$@ RC_EXTRA_LEFS= $(TILE_RC_RUN) flow/signoff_rc.tcl \
+	    > $(TILE_BUILD)/logs/signoff_rc.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/signoff_rc.log; rm -f $@; exit 1; }
+
+$(TILE_BUILD)/hold.stamp: $(TILE_BUILD)/routed.odb $(TILE_BUILD)/routed_signoff_rc.spef flow/tile_hold.tcl tools/hold_repair.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+	$(content_stamp)
+$(TILE_BUILD)/hold.odb: $(TILE_BUILD)/hold.stamp
+	$(call tile_back_stage,hold)
+	@cat $(TILE_REPORTS)/hold_before.txt $(TILE_REPORTS)/hold_after.txt
+tile-hold: $(TILE_BUILD)/hold.odb
+
 # Fill, routing check, final database and extracted timing
-$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/routed.odb flow/tile_finish.tcl flow/via_resistance.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/hold.odb flow/tile_finish.tcl flow/via_resistance.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
 	$(content_stamp)
 $(TILE_BUILD)/final.def: $(TILE_BUILD)/finish.stamp
 	$(call tile_back_stage,finish)

@@ -8,6 +8,9 @@ set cts_max_slew 60
 # the margin, and detailed routing then takes up to 5 ps of it.
 set hold_margin 10
 
+# The last hold repair, on the sign-off's extraction, aims this far (ps)
+set signoff_hold_margin 6
+
 # Hold repair may use the kit's delay cells, which the flow otherwise keeps out with the other
 # small cells. One of them takes the place of two or three buffers on a short path.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -57,3 +57,4 @@ detailed_route \
     -output_drc $reports/route_drc.rpt \
     -verbose 1
 write_db $build/routed.odb
+write_def $build/routed.def
