@@ -14,16 +14,17 @@ Bump map
 VDD and VSS bumps each sit on a 50 um square lattice; the VSS lattice is
 shifted by half a pitch in both directions, so the two rails interleave on
 a 25 um checkerboard. The combined lattice is centred on the die of
-132.84 x 976.05 um, and VDD takes its south-west corner. Coordinates are
+132.516 x 971.460 um (release 1.2; 132.84 x 976.05 um in releases 1.0 and
+1.1), and VDD takes its south-west corner. Coordinates are
 the bump centres, from the die's south-west corner:
 
 =====  =====  ==========================  ========================================
 net    count  x (um)                      y (um)
 =====  =====  ==========================  ========================================
-VDD    60     3.92, 53.92, 103.92         13.04 + 50 k, k = 0 to 19 (13.04 to
-                                          963.04)
-VSS    57     28.92, 78.92, 128.92        38.04 + 50 k, k = 0 to 18 (38.04 to
-                                          938.04)
+VDD    60     3.76, 53.76, 103.76         10.72 + 50 k, k = 0 to 19 (10.72 to
+                                          960.72)
+VSS    57     28.76, 78.76, 128.76        35.72 + 50 k, k = 0 to 18 (35.72 to
+                                          935.72)
 =====  =====  ==========================  ========================================
 
 Each bump's pad (taken as 14 um across) lands on a band of three 2 um M9
