@@ -29,7 +29,8 @@ include tools/tools.mk
 help:
 	@echo "targets: test model tile-place top-detail checks handoff signoff (see README.rst)"
 
-# Every level to GDS, its full sign-off run, the project's own checks, then the hand-off views.
+# Every level to GDS, its full sign-off run, the project's own checks and reports, then the
+# hand-off views.
 # The tile runs first, because the top's levels check reads the tile's report,
 # and the drop at each tile position reads the tile's run and the top's.
 signoff:
@@ -37,6 +38,9 @@ signoff:
 	$(MAKE) top-signoff
 	$(MAKE) checks checks-bad check-flat check-flat-bad check-ir-positions check-ir-positions-bad
 	$(MAKE) tile-check-floorplan tile-check-floorplan-bad top-check-floorplan top-check-floorplan-bad
+	$(MAKE) tile-power-sources top-power-sources
+	$(MAKE) tile-power-classes tile-power-classes-bad top-power-classes top-power-classes-bad
+	$(MAKE) tile-clock-report tile-clock-report-bad tile-cell-classes top-cell-classes top-repair-nets
 	$(MAKE) handoff
 
 # The hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC

@@ -90,6 +90,36 @@ The views of release 1.1 are under ``build/stitch_top_eco`` (GDS) and
 registers, so it is 1,999 flops long and gives its pattern back inverted
 (section Scan test). The other chains are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 is a full spin of both levels with the held-cycle count in the
+RTL. The ports, their names, widths and budgets, the register map and the
+rules above stay as in release 1.1. For chip integration the following
+change:
+
+=======================  ===================================  ===================================
+item                     release 1.1                          release 1.2
+=======================  ===================================  ===================================
+tile outline (die)       97.416 x 116.640 um                  97.092 x 116.100 um
+tile core                95.256 x 114.480 um                  94.932 x 113.940 um
+tile lane band           3.296 um                             3.279 um
+top die                  132.84 x 976.05 um                   132.516 x 971.460 um
+tile channel             5.088 um                             5.052 um
+bump map                 VDD x 3.92 + 50 k, y 13.04 + 50 k    VDD x 3.76 + 50 k, y 10.72 + 50 k
+                         (Grid note)                          (Grid note, section Bump map)
+tile scan chains         2,714 / 2,714 / 2,714 / 2,712        2,685 / 2,685 / 2,685 / 2,683
+top chains 32 to 35      1,999 / 1,962 / 1,961 / 99           1,977 / 1,977 / 1,975 / 99
+=======================  ===================================  ===================================
+
+Every view of both levels changes: GDS, LEF (outline and pin positions),
+Liberty at SS, TT and FF, netlist, SPEF and SDC, built by ``make
+handoff``. The pin order and the pins' sides, layers and lane bands stay,
+and every pin moves with the band it is in. The tile's own register
+banks are clock-gated further (Specification, section Size), so the
+block's power at TT falls (section Power), and the hold contract at the
+ports is unchanged: a minimum delay of 0 ps on every port group.
+
 Clocks
 ------
 
