@@ -103,15 +103,18 @@ proc build_clock_trunk {} {
     foreach iterm $sinks {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
-        set region [driven_tile $inst]
-        if {$region eq ""} {
-            set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
-            set region 0
-            for {set k 1} {$k < 8} {incr k} {
-                if {abs($y - $tap_y($k)) < abs($y - $tap_y($region))} { set region $k }
-            }
+        # A watermark register reaches three tiles alike: of the tiles that share the most of
+        # its fanout, the nearest tap takes it, since a far one gave its leaf 100 ps of wire.
+        set candidates [driven_tile $inst]
+        if {![llength $candidates]} {
+            set candidates {0 1 2 3 4 5 6 7}
         } else {
             incr by_fanout
+        }
+        set y [expr {double([lindex [$inst getLocation] 1]) / $dbu}]
+        set region [lindex $candidates 0]
+        foreach k $candidates {
+            if {abs($y - $tap_y($k)) < abs($y - $tap_y($region))} { set region $k }
         }
         $iterm disconnect
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -124,8 +127,8 @@ proc build_clock_trunk {} {
     puts "clk trunk: [llength [get_cells clk_trunk*]] trunk buffers, $moved registers and clock gates moved to 8 regions, $by_fanout of them by the tile they drive"
 }
 
-# The tile whose pins most of a register's fanout reaches, through logic
-# but not through other registers; for a clock gate, that of its registers
+# The tiles whose pins most of a register's fanout reaches, through logic
+# but not through other registers; for a clock gate, those of its registers
 proc driven_tile {inst} {
     set master [[$inst getMaster] getName]
     set starts {}
@@ -164,13 +167,13 @@ proc driven_tile {inst} {
             }
         }
     }
-    set best ""
     set most 0
+    dict for {tile count} $counts { set most [expr {max($most, $count)}] }
+    set best {}
     dict for {tile count} $counts {
-        if {$count > $most} { set best $tile; set most $count }
+        if {$count == $most} { lappend best [string range $tile [string length u_tile_] end] }
     }
-    if {$best eq ""} { return "" }
-    string range $best [string length u_tile_] end
+    return $best
 }
 
 # Nets for the tree builder: the regions' roots and every clock gate's output

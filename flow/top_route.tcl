@@ -34,4 +34,31 @@ detailed_route \
     -output_drc $reports/7_route_drc.rpt \
     -verbose 1
 
+# A short or two that the rounds leave is mended in place, before extraction refuses the layout.
+# Where that fails, the nets at the markers lose their wires and are routed again.
+set markers [mend_route_markers]
+for {set attempt 1} {$markers && $attempt <= 2} {incr attempt} {
+    detailed_route -check_only -output_drc $reports/7_route_markers_$attempt.rpt
+    set file [open $reports/7_route_markers_$attempt.rpt]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer [lindex $signal_layers 0] \
+        -top_routing_layer [lindex $signal_layers 1] \
+        -output_drc $reports/7_route_drc.rpt \
+        -verbose 1
+    set markers [mend_route_markers]
+    puts "routing markers after rerouting [llength $names] nets: $markers"
+}
+if {$markers} { error "$markers routing markers left after mending" }
+
 write_db $top_build/7_route.odb
