@@ -45,7 +45,7 @@ proc cell_classes {name master in_synthesis} {
             lappend found clock
         }
         {^hold[0-9]+$} { lappend found hold }
-        {^(input|output|port_input|scan_en_input|scan_en_port)[0-9]*$} -
+        {^(input|output|port_input|scan_en_input|scan_en_port|test_mode_port)[0-9]*$} -
         {^scan_(in|out)_[0-9]+_buffer$} { lappend found port }
         {^(rebuffer|remap|load_slew|max_length|max_cap|split|wire|fanout|clone)[0-9]+$} {
             lappend found repair

@@ -70,7 +70,7 @@ proc passes {inst} {
 }
 
 proc is_port_buffer {inst} {
-    regexp {^(input|output|port_input|scan_en_input|scan_en_port)[0-9]*$|^scan_(in|out)_[0-9]+_buffer$} [plain [$inst getName]]
+    regexp {^(input|output|port_input|scan_en_input|scan_en_port|test_mode_port)[0-9]*$|^scan_(in|out)_[0-9]+_buffer$} [plain [$inst getName]]
 }
 
 proc is_register {inst} {

@@ -99,5 +99,11 @@ unset_case_analysis [get_ports scan_en]
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design
 
+# test_mode is constant in both modes, so repair leaves its net alone, but it reaches the bypass
+# of every reset copy across the die, and unbuffered it broke the sign-off's slew limit (2.3 ns).
+unset_case_analysis [get_ports test_mode]
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name test_mode_port -net_name test_mode_buffered
+repair_design
+
 global_connect
 save_stage 3_place
