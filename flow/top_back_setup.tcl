@@ -35,12 +35,12 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_
 # Repair aims this far past zero (ps). The last repair, on the sign-off's extraction, aims past
 # the release's own floors of 15 ps for setup and 5 ps for hold. The router's timer reads slow
 # edges on long nets faster than the sign-off's timer on the same SPEF (a credit gate into tile
-# 1: +14.7 against +5.6), so setup keeps 10 ps more, and hold a picosecond for the routing of
-# its own cells.
+# 1: +14.7 against +5.6), so setup keeps 10 ps more. Hold keeps 2 ps more, since at 6 ps the
+# sign-off read +4.985 ps.
 set setup_margin 0
 set hold_margin 8
 set signoff_setup_margin 25
-set signoff_hold_margin 6
+set signoff_hold_margin 7
 
 # Fill, widest first, in both flavours, since a filler must match the implant of its row
 set fill_cells {}
