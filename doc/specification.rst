@@ -377,31 +377,29 @@ from the old plan and still holds with room.
 Main sizes
 ~~~~~~~~~~
 
-The figures below are those of the release run (record Sign-off from a
-clean checkout), whose tile and top sign-off runs hold the values in
-``runs/signoff.csv``. Placed cells leave out taps, fill and decaps.
+The figures below are those of release 1.2's sign-off runs of both
+levels, which hold the values in ``runs/signoff.csv`` (record Sign-off
+from a clean checkout, run 8). Placed cells leave out taps, fill and
+decaps.
 
 =================================  ============  ============  ===============================
 figure                             tile          top, own      from
 =================================  ============  ============  ===============================
-cells at synthesis                 25,823        11,744        size check, ``synth_cells``
-registers                          10,854        5,988         size check
-cells placed                       29,781        30,405        placement check
-buffers and delay cells placed     3,619         17,830        routed DEF, by cell type
-hold cells placed                  770           1,218         ``make tile-hold-report``,
-                                                               ``make top-hold-report``
-cell area                          5,916 um2     4,258 um2     ``cell_area_um2``
+cells at synthesis                 24,595        11,894        size check, ``synth_cells``
+registers                          10,738        6,032         size check
+cells placed                       28,820        28,412        ``make tile-cell-classes``,
+                                                               ``make top-cell-classes``
+repair and tie cells placed        1,422         7,574         the same reports
+hold cells placed                  708           2,302         the same reports
+cell area                          5,813 um2     4,115 um2     ``cell_area_um2``
 =================================  ============  ============  ===============================
 
-The tile's plan of 25,000 counted placed cells, and the tile came out
-larger at both stages. The whole design synthesizes to 8 x 25,823 + 11,744
-= 218,328 cells. The top's ``levels`` check counts fewer, because it
-leaves out buffers and tie cells (8 x 25,818 + 11,739 = 218,283). Placed,
-it is 8 x 29,781 + 30,405 = 268,653 cells. Most of the top's placed buffers
-drive the long wires of the spine column and the west strip. The hold
-cells were 6,593 a tile and 12,098 at the top before the clock
-distribution and the chain order were designed (record Hold load and clock
-distribution, by cause).
+The whole design synthesizes to 8 x 24,595 + 11,894 = 208,654 cells and
+places as 8 x 28,820 + 28,412 = 258,972. In release 1.1 it placed as 268,971
+cells, and the records of release 1.2 (Power by class and unit, Repair
+cells at the top) give the causes of the difference. Most of the top's
+placed buffers drive the 100 um link nets of the spine column and the west
+strip.
 
 Tile outline
 ------------

@@ -98,8 +98,11 @@ top-signoff: $(TOP_BUILD)/final.def $(TOP_GDS)
 # Flat timing across the hierarchy at SS and FF, each corner in a session of its own, against the top's own run.
 # Its constraints are the top's, with the port budgets counted from the top's own registers.
 FLAT_BUILD := $(TOP_BUILD)/flat
-FLAT_INPUTS := $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_TILE_VIEWS)/stitch_tile.v $(TOP_TILE_VIEWS)/stitch_tile_SS.spef \
-    $(TOP_TILE_VIEWS)/stitch_tile_FF.spef $(TOP_SDC) tests/flat/flat_timing.tcl tests/flat/top_reference.tcl tests/flat/compare.py
+FLAT_TOP_SPEFS := $(TOP_SIGNOFF)/parasitics
+FLAT_TILE_SPEFS := $(TOP_TILE_BUILD)/signoff/parasitics
+FLAT_INPUTS := $(TOP_BUILD)/final.v $(FLAT_TOP_SPEFS)/SS.spef $(FLAT_TOP_SPEFS)/FF.spef $(TOP_TILE_VIEWS)/stitch_tile.v \
+    $(FLAT_TILE_SPEFS)/SS.spef $(FLAT_TILE_SPEFS)/FF.spef $(TOP_SDC) tests/flat/flat_timing.tcl tests/flat/top_reference.tcl \
+    tests/flat/compare.py
 
 define flat_sdc
 	@mkdir -p $(dir $(2))
@@ -113,6 +116,7 @@ define flat_run
 	    echo "flat timing at $$corner"; \
 	    FLAT_CORNER=$$corner FLAT_LIBS_SS='$(ASAP7_LIBS_SS)' FLAT_LIBS_FF='$(ASAP7_LIBS_FF)' FLAT_OUT=$(1) FLAT_SDC=$(2) \
 	    TOP_BUILD=$(TOP_BUILD) TILE_VIEWS=$(TOP_TILE_VIEWS) TOP_THREADS=$(TOP_THREADS) \
+	    FLAT_TOP_SPEFS=$(FLAT_TOP_SPEFS) FLAT_TILE_SPEFS=$(FLAT_TILE_SPEFS) \
 	    $(PNR_RUN) tests/flat/flat_timing.tcl > $(1)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(1)/$$corner.log; echo "flat timing at $$corner did not run"; exit 1; }; \
 	done

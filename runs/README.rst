@@ -39,6 +39,18 @@ ECO    16:28  routed, sign-off PASS     +25.2     0         +2.7     0         0
 tile   18:52  clean make signoff PASS   +50.4     0         +6.1     1         0    5,916       H
 top    19:37  clean make signoff PASS   +21.7     0         +2.7     16 (4)    0    95,633 (5)  H
 ECO    19:39  clean make signoff PASS   +25.2     0         +2.7     0         0    95,672 (5)  H
+top    20:57  routed, sign-off (9)      +6.7      0         +1.1     --        0    --          K, O
+tile   21:27  routed, sign-off (10)     +53.9     0         +6.0     --        0    5,799       K, M
+top    21:45  routed, sign-off (7)      +3.9      0         +5.9     --        --   --          O
+top    22:07  routed, sign-off (7)      +15.5     0         +5.6     --        --   --          O
+top    22:29  routed, sign-off (7)      +26.4     0         +5.8     --        --   --          N
+top    22:43  routed, sign-off (7)      +13.9     0         +5.7     --        --   --          O
+tile   22:47  routed, sign-off PASS     +25.8     0         +3.7     --        0    5,812       O
+top    22:57  routed, sign-off (7)      +5.6      0         +6.1     --        --   --          O
+top    23:05  routed, sign-off (7)      +13.2     0         +6.0     --        --   --          O
+top    23:26  routed, sign-off (11)     --        --        --       --        --   --          O
+tile   23:13  routed, sign-off PASS     +25.8     0         +6.4     --        0    5,813       O
+top    00:10  routed, sign-off TOPRESULT  +18.0   0         +6.1     --        0    TOPAREA     O
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -50,7 +62,13 @@ slack and clocks only. (7) The sign-off's ``slack`` check alone, with an
 ``--out`` of its own. (8) The release 1.1 ECO of the released top, signed
 off on some groups only: the first layout's address view also took the
 address registers' hold paths (``equiv`` failed), the second is the
-fixed one.
+fixed one. (9) Release 1.2's baseline, the folded design laid out with the
+released scripts: ``clocks`` failed on port skew (72 ps against 50), and
+``levels`` and ``record`` on the changed RTL. (10) ``ir`` failed on feed
+points of the old outline, and ``record`` on the moved figures. (11)
+``clocks`` failed on port skew again (72 ps, eleven watermark registers on
+a far tap), and the run was stopped. From 20:57 on the times are of the
+evening of 2026-12-21 and, after midnight, of 2026-12-22.
 
 Records:
 
@@ -64,6 +82,11 @@ Records:
 * H: Sign-off from a clean checkout
 * I: Hold load and clock distribution, by cause
 * J: ECO of release 1.1: held-cycle count
+* K: Power by class and unit
+* L: Rotator stage
+* M: Port buffers at the tile crossings
+* N: Repair cells at the top, by the nets they drive
+* O: Hold at the top against the sign-off's extraction
 
 The testbench of release 1.1 has its own record, Release 1.1 testbench:
 held-cycle count.

@@ -51,3 +51,33 @@ and the router then times the top on that SPEF, with the constraints read
 after it, and repairs hold to the same 8 ps margin before routing the new
 cells. The figures of the first layouts with the stage are in section
 Release 1.2 of the run table.
+
+Flat timing on the sign-off's extraction
+----------------------------------------
+
+The project's flat timing read the top's and the tiles' SPEF files from
+the router's extraction. It now reads those of the two sign-off runs
+(``parasitics/SS.spef`` and ``FF.spef`` of each level), for the same
+reason as the last repairs. On the layouts of release 1.2 it fails::
+
+    setup: flat 0.0244 ns against 0.0228 ns alone, +1.6 ps
+    hold: flat -0.0083 ns against 0.0064 ns alone, -14.7 ps
+    FLAT FAIL: hold slack -0.0015 ns at SS
+    FLAT FAIL: hold slack -0.0083 ns at FF
+
+(on the router's SPEF files it read -0.4 ps at FF). The failing paths run
+from the tiles' segment output registers to ``seg_data`` at the top's
+ports, for example ``u_tile_3/u_rotator.seg_data[156]`` to
+``seg_data[1116]``, against the port budget's reference register
+``u_spine.g_link[3].u_link.rsp_south_data[70]``. On the sign-off's
+extraction the tile's registers see the clock 111.8 ps after the tile's
+pin at FF (188.1 to 299.9 ps on that path), where the tile's timing view
+gives the top 136.1 ps. The views are written on the router's extraction,
+which reads the tile's clock nets slower, so the top balances its own
+registers to tiles that are in fact about 24 ps earlier, and the tiles'
+outputs lose that much hold at the ports. The top's own sign-off, which
+times the tiles by those views, does not see it.
+
+The fix is to write the tile's views on the sign-off's extraction too, and
+to balance the top on them again. It was not made in this spin: release
+1.2 stops here, with both levels' sign-off passing and flat hold failing.

@@ -42,7 +42,7 @@ The spine takes 73% of them. Three causes showed in the databases:
 * The link registers' long nets. Each link register sits at its
   boundary and each lane's tile pin up to a tile height away, about 100
   um, which an x1 scan flop or a tile port buffer cannot drive within the
-  320 ps slew limit. One buffer a net remains, about 5,600 cells.
+  320 ps slew limit. One buffer a net remains.
 
 The last cause stays. Spreading each boundary's registers over a tile
 pitch, so that every register sits between its two pins, was tried in
@@ -55,12 +55,12 @@ saved, and was taken back.
 =========================================  ===========  ===========
 top, placed cells                          release 1.1  release 1.2
 =========================================  ===========  ===========
-registers and logic from synthesis (1)     11,952       11,850
-clock tree                                 525          500
-hold cells                                 1,223        2,301
-port buffers                               6,191        6,189
-repair cells and tie cells                 10,832       9,066
-placed cells                               30,723       29,906
+registers and logic from synthesis (1)     11,952       11,834
+clock tree                                 525          506
+hold cells                                 1,223        2,302
+port buffers                               6,191        6,196
+repair cells and tie cells                 10,832       7,574
+placed cells                               30,723       28,412
 =========================================  ===========  ===========
 
 (1) In release 1.1, with the ECO's counter, address view and inverters,
@@ -69,5 +69,7 @@ as the power report classes them.
 The hold cells went up because the last repair now works on the
 sign-off's extraction and aims at 6 ps, where the release 1.1 top had
 +2.7 ps (record Hold at the top against the sign-off's extraction).
-Release 1.2's column is the layout of the release run (section Release
-1.2 of the run table).
+
+Release 1.2's column is the layout of its in-place sign-off run (section
+Release 1.2 of the README). Of its 7,574 repair cells, 5,130 are
+the one buffer on each link net.

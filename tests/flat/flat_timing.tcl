@@ -11,11 +11,12 @@ read_verilog $views/stitch_tile.v
 read_verilog $top_build/final.v
 link_design stitch_top
 
-# Parasitics of the top, then of every tile under its instance
-read_spef $top_build/final.spef
+# Parasitics of the top, then of every tile under its instance, both from the sign-off runs'
+# own extraction, which reads hold paths up to 20 ps apart from the router's
+read_spef $::env(FLAT_TOP_SPEFS)/$corner.spef
 for {set k 0} {$k < 8} {incr k} {
     if {[get_cells -quiet u_tile_$k] eq ""} { error "no instance u_tile_$k" }
-    read_spef -path u_tile_$k $views/stitch_tile_$corner.spef
+    read_spef -path u_tile_$k $::env(FLAT_TILE_SPEFS)/$corner.spef
 }
 
 # The top's constraints on the built trees
