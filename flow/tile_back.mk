@@ -77,7 +77,11 @@ tile-gds: $(TILE_GDS)
 $(TILE_FINAL_VIEWS)/views.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	@grep -v set_driving_cell $< > $@
-$(TILE_FINAL_VIEWS)/stitch_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_FINAL_VIEWS)/views.sdc flow/tile_final_views.tcl flow/via_resistance.tcl
+$(TILE_BUILD)/final_signoff_rc.spef: $(TILE_BUILD)/final.def flow/signoff_rc.tcl flow/via_resistance.tcl
+	@echo "tile: sign-off extraction of the final tile"
+	@RC_DEF=$< RC_SPEF=$@ RC_EXTRA_LEFS= $(TILE_RC_RUN) flow/signoff_rc.tcl \
+	    > $(TILE_BUILD)/logs/final_signoff_rc.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/final_signoff_rc.log; rm -f $@; exit 1; }
+$(TILE_FINAL_VIEWS)/stitch_tile_%.lib: $(TILE_BUILD)/final.def $(TILE_BUILD)/final_signoff_rc.spef $(TILE_FINAL_VIEWS)/views.sdc flow/tile_final_views.tcl flow/via_resistance.tcl
 	@echo "tile: final views at $*"
 	@$(TILE_BACK_ENV) TILE_FINAL_VIEWS=$(TILE_FINAL_VIEWS) TILE_CORNER=$* TILE_LIBS='$(ASAP7_LIBS_$*)' \
 	    $(PNR_RUN) flow/tile_final_views.tcl > $(TILE_BUILD)/logs/final_views_$*.log 2>&1 \

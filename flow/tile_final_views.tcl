@@ -13,12 +13,14 @@ set ::clock_tree_built 1
 read_sdc $views/views.sdc
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics of this corner
-source flow/via_resistance.tcl
-vias_for_extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/stitch_tile_$corner.spef
+# Parasitics from the sign-off's extractor, which reads the tile's clock tree about 24 ps faster
+# at FF than the router's; views on the router's made the top balance to tiles that were early
+# (record Hold at the top against the sign-off's extraction)
+file copy -force $build/final_signoff_rc.spef $views/stitch_tile_$corner.spef
 read_spef $views/stitch_tile_$corner.spef
+set ::clock_tree_built 1
+read_sdc $views/views.sdc
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name stitch_tile_$corner -cell_name stitch_tile $views/stitch_tile_$corner.lib
 
