@@ -59,22 +59,22 @@ them over the block.
 Power and drop
 --------------
 
-Figures of the release run's sign-off of the routed top (2026-12-21,
-record Sign-off from a clean checkout), and of ``make check-ir-positions``
-in the same run. Power is at the typical corner over the peak workload's
+Figures of release 1.2's sign-off runs of the routed tile and top (commit
+``4e7f119``, 2026-12-22), and of ``make check-ir-positions`` on the same
+layouts. Power is at the typical corner over the peak workload's
 measured window (every tile sends a segment each cycle while serving
 neighbour fetches); the drop is static, at that power, with ideal supplies
-at the bump points. The power at SS and FF is in Integration notes,
-section Power.
+at the bump points. Release 1.0's figures, and the power at SS and FF,
+are in Integration notes, section Power.
 
 =========================================  ===============================
 figure                                     value
 =========================================  ===============================
-power, whole block                         163.5 mW
-power, each tile (its own run, tile 0)     17.17 mW
-power, the top's own cells                 26.1 mW
-top's drop, worst, VDD / VSS               1.036% / 1.259% (share 1.8%)
-tile's own drop, VDD / VSS                 0.376% / 0.448% (share 0.6%)
+power, whole block                         152.3 mW
+power, each tile (its own run, tile 0)     15.92 mW
+power, the top's own cells                 24.97 mW
+top's drop, worst                          1.326% (share 1.8%)
+tile's own drop, VDD / VSS                 0.341% / 0.345% (share 0.6%)
 =========================================  ===============================
 
 The drop at each tile position is the top's drop at that tile's supply
@@ -84,21 +84,20 @@ against the limit of 3% per rail (supply 0.70 V):
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 tile      origin y um  VDD, top   VDD, sum   VDD, x1.25  VSS, top   VSS, sum   VSS, x1.25
 ========  ===========  =========  =========  ==========  =========  =========  ==========
-u_tile_0  857.280      0.697%     1.073%     1.341%      0.989%     1.437%     1.797%
-u_tile_1  735.552      0.727%     1.103%     1.378%      0.940%     1.388%     1.736%
-u_tile_2  613.824      0.709%     1.085%     1.356%      0.954%     1.402%     1.753%
-u_tile_3  492.096      0.727%     1.103%     1.379%      0.946%     1.394%     1.743%
-u_tile_4  370.368      0.720%     1.096%     1.370%      0.946%     1.395%     1.744%
-u_tile_5  248.640      0.712%     1.088%     1.360%      0.950%     1.399%     1.748%
-u_tile_6  126.912      0.733%     1.108%     1.386%      0.937%     1.385%     1.732%
-u_tile_7  5.184        0.700%     1.076%     1.345%      0.983%     1.431%     1.789%
+u_tile_0  853.248      0.671%     1.012%     1.265%      0.916%     1.261%     1.577%
+u_tile_1  732.096      0.674%     1.015%     1.269%      0.880%     1.225%     1.532%
+u_tile_2  610.944      0.666%     1.007%     1.259%      0.900%     1.245%     1.556%
+u_tile_3  489.792      0.685%     1.026%     1.283%      0.890%     1.235%     1.544%
+u_tile_4  368.640      0.681%     1.022%     1.278%      0.890%     1.235%     1.544%
+u_tile_5  247.488      0.673%     1.014%     1.267%      0.895%     1.240%     1.551%
+u_tile_6  126.336      0.679%     1.020%     1.275%      0.887%     1.232%     1.540%
+u_tile_7  5.184        0.670%     1.011%     1.264%      0.921%     1.266%     1.583%
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 
-The worst position is tile 0 on VSS, 1.797% against 3%. One tile grid
-serves all eight positions: the spread between positions is 0.05 points on
-VDD and 0.07 on VSS. The worst points of the top's own drop lie in the
-spine column beside tile 4 (VDD at (122.8, 378.8) um, VSS at (117.9,
-379.1) um), at the clock buffers of a region's tree, not over the tiles.
+The worst position is tile 7 on VSS, 1.583% against 3% (release 1.1:
+tile 0 on VSS, 1.797%). One tile grid serves all eight positions: the
+spread between positions is 0.02 points on VDD and 0.05 on VSS at 1.25
+times the power.
 
 Not covered: dynamic drop, electromigration (the kit gives no current
 limits), and the package and bump resistance, which the analysis takes as

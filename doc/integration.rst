@@ -117,14 +117,14 @@ Liberty at SS, TT and FF, netlist, SPEF and SDC, built by ``make
 handoff``. The pin order and the pins' sides, layers and lane bands stay,
 and every pin moves with the band it is in. The tile's own register
 banks are clock-gated further (Specification, section Size), so the
-block's power at TT falls to 152.3 mW (top 24.9 mW, each tile 15.92 mW,
-from the sign-off runs of commit ``6ade193``). The hold contract at the
+block's power at TT falls to 152.3 mW (top 25.0 mW, each tile 15.92 mW,
+from the sign-off runs of commit ``4e7f119``). The hold contract at the
 ports is unchanged in the constraints, a minimum delay of 0 ps on every
 port group, but release 1.2 does not meet it everywhere: in flat timing on
 the sign-off's parasitics the tiles' segment outputs reach ``seg_data``
-up to 8.3 ps early at FF (``seg_data[1116]`` of tile 3), where release
+up to 0.5 ps early at FF (``seg_data[1707]`` of tile 5), where release
 1.1 kept 7.3 ps to spare. The top's own sign-off, which times the tiles
-by their views, shows +6.4 ps. Release 1.2 is therefore not for
+by their views, shows +7.0 ps. Release 1.2 is therefore not for
 integration until that is fixed (README, section Release 1.2).
 
 Clocks

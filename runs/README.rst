@@ -50,7 +50,9 @@ top    22:57  routed, sign-off (7)      +5.6      0         +6.1     --        -
 top    23:05  routed, sign-off (7)      +13.2     0         +6.0     --        --   --          O
 top    23:26  routed, sign-off (11)     --        --        --       --        --   --          O
 tile   23:13  routed, sign-off PASS     +25.8     0         +6.4     --        0    5,813       O
-top    00:10  routed, sign-off TOPRESULT  +18.0   0         +6.1     --        0    TOPAREA     O
+top    00:14  routed, sign-off (12)     +18.0     0         +6.1     --        0    --          O
+top    00:57  routed, sign-off PASS     +22.8     0         +6.4     --        0    --          O
+top    01:08  routed, sign-off PASS     +23.4     0         +7.0     --        0    --          O
 =====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -67,8 +69,12 @@ released scripts: ``clocks`` failed on port skew (72 ps against 50), and
 ``levels`` and ``record`` on the changed RTL. (10) ``ir`` failed on feed
 points of the old outline, and ``record`` on the moved figures. (11)
 ``clocks`` failed on port skew again (72 ps, eleven watermark registers on
-a far tap), and the run was stopped. From 20:57 on the times are of the
-evening of 2026-12-21 and, after midnight, of 2026-12-22.
+a far tap), and the run was stopped. (12) ``electrical`` failed on the
+slew of the unbuffered ``test_mode`` net (2.3 ns). From 20:57 on the
+times are of the evening of 2026-12-21 and, after midnight, of
+2026-12-22. The last two top runs and the 23:13 tile run recorded their
+figures with ``--record``; the flat check failed on both top layouts
+(-8.3 ps, then -0.5 ps of hold at FF).
 
 Records:
 

@@ -68,7 +68,7 @@ folded design, released scripts (baseline)             17.17    26.87    164.2  
 rotator stage narrowed, tile tree from its banks,      16.90    26.71    161.9    268,123
 top placement without the placer's buffers
 synthesis gates the tile's register enables            15.70    --       --       --
-release 1.2: also the outline at 54%, the last         15.92    24.93    152.3    258,972
+release 1.2: also the outline at 54%, the last         15.92    24.97    152.3    259,602
 repairs on the sign-off's extraction, the second
 reset copy of each link and the unreset copies
 =====================================================  =======  =======  =======  ========
@@ -84,21 +84,21 @@ the new outline; the class table below shows where the power went.
 =========================  ==========  ==========  ==========  ==========
 class (mW, TT)             tile 1.1    tile 1.2    top 1.1     top 1.2
 =========================  ==========  ==========  ==========  ==========
-clock tree and gates       2.69        2.87        3.63        3.69
+clock tree and gates       2.69        2.87        3.63        3.60
 register clock pins        5.11        3.75        4.42        4.43
-register data              4.68        4.50        3.35        4.06
-combinational logic        2.90        2.92        1.63        1.60
-port buffers               1.35        1.38        3.09        3.09
-repeaters and tie cells    0.31        0.36        9.96        7.37
-hold cells                 0.13        0.13        0.14        0.69
-total                      17.17       15.92       26.22       24.93
+register data              4.68        4.50        3.35        4.13
+combinational logic        2.90        2.92        1.63        1.56
+port buffers               1.35        1.38        3.09        3.04
+repeaters and tie cells    0.31        0.36        9.96        7.33
+hold cells                 0.13        0.13        0.14        0.88
+total                      17.17       15.92       26.22       24.97
 =========================  ==========  ==========  ==========  ==========
 
 The gates took 1.36 mW off the tile's register clock pins and the
 splitter's unit fell from 1.55 to 0.37 mW. The clock tree grew by 0.18 mW
 with the 165 gates that it now drives. At the top the repeaters fell by
-2.59 mW with 3,258 fewer repair cells, while its register data rose by
-0.71 mW and its hold cells by 0.55 mW, the 1,079 more hold cells that the
+2.63 mW with 3,259 fewer repair cells, while its register data rose by
+0.78 mW and its hold cells by 0.74 mW, the 1,715 more hold cells that the
 repair on the sign-off's extraction put in. The top's report leaves out
 3.65 mW of switching on the top's nets that the tiles drive, as the
 sign-off does, which counts each tile at its own run's power. Not

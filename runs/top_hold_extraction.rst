@@ -78,6 +78,17 @@ registers to tiles that are in fact about 24 ps earlier, and the tiles'
 outputs lose that much hold at the ports. The top's own sign-off, which
 times the tiles by those views, does not see it.
 
-The fix is to write the tile's views on the sign-off's extraction too, and
-to balance the top on them again. It was not made in this spin: release
-1.2 stops here, with both levels' sign-off passing and flat hold failing.
+The tile's views are now written on a SPEF from the sign-off's extractor
+of the final tile. Their shortest clock-tree arc at FF is 106 to 131 ps
+over the table's slews, and the top, balanced again on them, gives::
+
+    setup: flat 0.0198 ns against 0.0234 ns alone, -3.6 ps
+    hold: flat -0.0005 ns against 0.0070 ns alone, -7.5 ps
+    FLAT FAIL: hold slack -0.0005 ns at FF
+
+The worst flat paths are still segment outputs, now of tile 5
+(``u_tile_5/u_rotator.seg_data[107]`` to ``seg_data[1707]``), 0.5 ps
+short, where the top's own sign-off on the views reads +7.0 ps of hold.
+The remaining 7.5 ps lie between the tile's timing model and the tile's
+netlist and parasitics in place, and were not traced further in this
+spin.

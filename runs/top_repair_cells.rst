@@ -55,12 +55,12 @@ saved, and was taken back.
 =========================================  ===========  ===========
 top, placed cells                          release 1.1  release 1.2
 =========================================  ===========  ===========
-registers and logic from synthesis (1)     11,952       11,834
-clock tree                                 525          506
-hold cells                                 1,223        2,302
-port buffers                               6,191        6,196
-repair cells and tie cells                 10,832       7,574
-placed cells                               30,723       28,412
+registers and logic from synthesis (1)     11,952       11,845
+clock tree                                 525          491
+hold cells                                 1,223        2,938
+port buffers                               6,191        6,195
+repair cells and tie cells                 10,832       7,573
+placed cells                               30,723       29,042
 =========================================  ===========  ===========
 
 (1) In release 1.1, with the ECO's counter, address view and inverters,
@@ -71,5 +71,6 @@ sign-off's extraction and aims at 6 ps, where the release 1.1 top had
 +2.7 ps (record Hold at the top against the sign-off's extraction).
 
 Release 1.2's column is the layout of its in-place sign-off run (section
-Release 1.2 of the README). Of its 7,574 repair cells, 5,130 are
-the one buffer on each link net.
+Release 1.2 of the README), commit ``4e7f119``. On the layout before it,
+with the same placement scripts, 5,130 of the 7,574 repair cells were the
+one buffer on each link net.
