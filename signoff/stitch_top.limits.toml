@@ -4,19 +4,19 @@ kit = "asap7"
 cells = 32000                  # twice the planned 16,000 of the top's own
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.833           # one clk period
 
 # Clocks
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833              # 1.2 GHz speed grade (release 1.3); release 1.2 was 1.0 ns
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "axi_clk"
 modes = ["func"]
-period_ns = 2.0
+period_ns = 1.666              # clk divided by two
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
