@@ -30,13 +30,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "axi_clk",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {

@@ -140,12 +140,12 @@ check-flat: $(FLAT_INPUTS)
 # The check must fail on a copy of the constraints whose clock period is cut by a fifth.
 check-flat-bad: $(FLAT_INPUTS)
 	$(call flat_sdc,$(TOP_SDC),$(FLAT_BUILD)_bad/func.sdc)
-	@sed -i 's/-name clk -period 1000/-name clk -period 800/' $(FLAT_BUILD)_bad/func.sdc
-	@grep -q -- '-period 800' $(FLAT_BUILD)_bad/func.sdc || { echo "clk period not found in $(TOP_SDC)"; exit 1; }
+	@sed -i 's/-name clk -period 833/-name clk -period 666/' $(FLAT_BUILD)_bad/func.sdc
+	@grep -q -- '-period 666' $(FLAT_BUILD)_bad/func.sdc || { echo "clk period not found in $(TOP_SDC)"; exit 1; }
 	$(call flat_run,$(FLAT_BUILD)_bad,$(FLAT_BUILD)_bad/func.sdc)
 	@if python3 tests/flat/compare.py $(FLAT_BUILD)_bad $(TOP_SIGNOFF)/report.json $(TOP_REPORTS)/8_final_summary.txt \
 	        > $(FLAT_BUILD)_bad/report.txt; then \
-	    cat $(FLAT_BUILD)_bad/report.txt; echo "flat check passed an 800 ps clock"; exit 1; fi
+	    cat $(FLAT_BUILD)_bad/report.txt; echo "flat check passed a 666 ps clock"; exit 1; fi
 	@grep -E '^(FLAT|setup|hold|SS|FF)' $(FLAT_BUILD)_bad/report.txt
 	@echo "flat check failed on the cut period, as it must"
 

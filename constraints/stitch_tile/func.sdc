@@ -1,7 +1,7 @@
 # stitch_tile, functional mode (ps, fF)
 
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

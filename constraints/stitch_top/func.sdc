@@ -1,12 +1,12 @@
 # stitch_top, functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # axi_clk is clk divided by two at the clock source, outside this block, so
 # here it is a clock of its own port. Its rising edges reach the ports with
 # those of clk, so both start at 0 and every path between them is timed.
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+create_clock -name axi_clk -period 1666 -waveform {0 833} [get_ports axi_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -94,5 +94,5 @@ set_output_delay {*}$axi -min 0 [get_ports {scan_out[35]}]
 # Both reset pins are asynchronous and each feeds only the first stage of its
 # two-stage synchroniser. We bound that wire to one clk period so that the
 # synchroniser keeps its full settling cycle, and hold is not checked on it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
