@@ -58,8 +58,8 @@ estimate_parasitics -placement
 source tools/cts_bounds.tcl
 source tools/hold_repair.tcl
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     {*}[cts_bounds $cts_max_skew $cts_max_slew]
 set_propagated_clock [all_clocks]
 

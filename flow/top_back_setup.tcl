@@ -32,7 +32,7 @@ set global_route_adjustment 0.25
 # Clock tree (ps)
 set cts_max_skew 30
 set cts_max_slew 50
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Repair aims this far past zero (ps). The last repair, on the sign-off's extraction, aims past
 # the release's own floors of 15 ps for setup and 5 ps for hold. The router's timer reads slow

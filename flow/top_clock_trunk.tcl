@@ -10,7 +10,7 @@
 # builder and then delayed by buffers until its registers meet the tile's.
 # Needs top_clock_balance.tcl (pin_latency, mean_latency, tile_insertion).
 
-set trunk_cell BUFx12f_ASAP7_75t_R
+set trunk_cell BUFx12f_ASAP7_75t_L
 set trunk_segment 130.0
 
 proc trunk_um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }

@@ -40,7 +40,7 @@ source tools/hold_repair.tcl
 set axi_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
 clock_tree_synthesis \
     -clk_nets [concat [region_clock_nets] [$axi_net getName]] \
-    -root_buf BUFx12f_ASAP7_75t_R \
+    -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $cts_buffers \
     {*}[cts_bounds $cts_max_skew $cts_max_slew]
 set_propagated_clock [all_clocks]
