@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/top_back.mk
 -include flow/repair_nets.mk
 -include flow/power.mk
+-include flow/path_classes.mk
 -include tests/checks.mk
 -include tests/held_bench.mk
 
