@@ -15,16 +15,6 @@ import sys
 
 WORST_PATHS = 20  # paths of a class whose cells give its threshold-voltage mix
 
-# Outside delay (ps) of each port group, as the SDC of the level gives it
-OUTSIDE = {
-    "tile": {"fetch": 550, "fetch_ready": 550, "seg_ready": 600, "seg": 600, "store_rsp": 650,
-             "store_req": 500, "spine_in": 250, "credit_in": 250, "wm_cfg": 300, "spine_out": 300,
-             "credit_out": 300, "status": 300},
-    "top": {"fetch": 450, "fetch_ready": 450, "seg_ready": 500, "seg": 500, "store_rsp": 550,
-            "store_req": 400, "wm": 400, "axi_in": 1000, "axi_out": 1000},
-}
-AXI_GROUPS = {"axi_in", "axi_out"}
-
 TILE_WEST = ("fetch_", "seg_", "store_")
 CREDIT = re.compile(r"xcredit_")
 TILE_UNIT = re.compile(r"^(u_[a-z_]+)\.")
@@ -65,6 +55,8 @@ def tile_class(row):
         return "clock-gate enables"
     if CREDIT.search(start) or CREDIT.search(end):
         return "credit paths"
+    if start.startswith("scan_") or end.startswith("scan_"):
+        return "scan ports"
     if is_port(start):
         return "west inputs" if start.startswith(TILE_WEST) else "east inputs"
     if is_port(end):
@@ -216,6 +208,14 @@ def port_groups(path):
             figures["skew"] = reference - capture
         else:
             figures["skew"] = reference - capture
+        if direction == "in":
+            figures["outside"] = external[0]
+        elif "output external delay" in required:
+            figures["outside"] = -required["output external delay"]
+        else:
+            fail(f"{path}: group {group} has no output external delay")
+        figures["period"] = period
+        figures["uncertainty"] = -required.get("clock uncertainty", 0.0)
         figures["start"] = data[0][3] if data else ""
         figures["end"] = points[-1][3]
         results.append((group, direction, figures))
@@ -236,7 +236,7 @@ def main():
         fail("usage: path_classes.py LEVEL FOLDER PERIOD_PS [UNCERTAINTY_PS]")
     level, folder, period = sys.argv[1], sys.argv[2], float(sys.argv[3])
     uncertainty = float(sys.argv[4]) if len(sys.argv) == 5 else 30.0
-    if level not in OUTSIDE:
+    if level not in ("tile", "top"):
         fail(f"unknown level {level}")
     rows = read_rows(f"{folder}/endpoints.tsv")
     failing = [r for r in rows if r["slack_ps"] < 0]
@@ -247,15 +247,12 @@ def main():
     print()
     table = []
     for group, direction, figures in port_groups(f"{folder}/port_paths.rpt"):
-        outside = OUTSIDE[level].get(group)
-        if outside is None:
-            fail(f"no outside delay for group {group}")
-        share = (2 * period if group in AXI_GROUPS else period) - outside - uncertainty
         if figures is None:
-            table.append((group, direction, outside, f"{share:.0f}", "no path", "", "", "", "", ""))
+            table.append((group, direction, "", "", "no path", "", "", "", "", ""))
             continue
+        share = figures["period"] - figures["outside"] - figures["uncertainty"]
         used = figures["path"] + figures["setup"] + figures["skew"] - figures["crpr"]
-        table.append((group, direction, outside, f"{share:.0f}", f"{figures['path']:.1f}",
+        table.append((group, direction, f"{figures['outside']:.0f}", f"{share:.0f}", f"{figures['path']:.1f}",
                       f"{figures['wire']:.1f}", f"{figures['skew']:.1f}", f"{figures['setup']:.1f}",
                       f"{used:.1f}", f"{figures['slack']:+.1f}"))
         if abs(share - used - figures["slack"]) > 1.0:
