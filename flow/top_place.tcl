@@ -72,14 +72,15 @@ for {set c 0} {$c < 8} {incr c} {
 
 # Tile c's configuration copies and status registers split the path between
 # the register block and the tile. The tile's side has 0.30 ns of budget
-# against a whole cycle on the block's side, worth about 330 um of buffered
-# wire at this stage, so they sit 165 um tileward of the midpoint, or beside
-# the tile where that is nearer. They give way southward to other regions.
+# against a whole cycle on the block's side. At 833 ps, with the copies 165 um
+# tileward of the midpoint, the block's side kept 126 to 191 ps while tile 7's
+# side missed by 14 ps, so they sit 250 um tileward, or beside the tile where
+# that is nearer. They give way southward to other regions.
 set block_y [expr {double([$die yMax]) / $dbu - 10.0}]
 for {set c 0} {$c < 8} {incr c} {
     set tile [[$block findInst u_tile_$c] getBBox]
     set tile_y [expr {([$tile yMin] + [$tile yMax]) / 2.0 / $dbu}]
-    set shift [expr {max(0.0, ($block_y - $tile_y) / 2 - 165.0)}]
+    set shift [expr {max(0.0, ($block_y - $tile_y) / 2 - 250.0)}]
     guide tile_$c [expr {$tile_y + $shift}] 1
 }
 

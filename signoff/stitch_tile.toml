@@ -46,8 +46,16 @@ name = ["wm_*", "cfg_*", "rst_n"]
 modes = ["func", "shift"]
 input_ns = [0.025, 0.30]
 
+# Credit inputs have a budget of their own: they pass the top's link reset gating after the
+# spine register
 [[timing.port]]
-name = ["xreq_*", "xrsp_*", "xcredit_*"]
+name = ["xcredit_*"]
+modes = ["func", "shift"]
+input_ns = [0.025, 0.30]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = ["xreq_*", "xrsp_*"]
 modes = ["func", "shift"]
 input_ns = [0.025, 0.25]
 output_ns = [0.0, 0.30]
@@ -57,12 +65,13 @@ name = ["status_*"]
 modes = ["func", "shift"]
 output_ns = [0.0, 0.30]
 
-# The scan ports in func take the top's figures for its own test ports
+# The scan ports in func take the top's figures for its own test ports, plus the top's port
+# buffer and wire, as the west ports do
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.60]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

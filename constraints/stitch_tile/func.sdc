@@ -46,12 +46,17 @@ set_input_delay {*}$outside -min 0 [get_ports store_rsp_data*]
 # for the tile's alignment with the top's registers gives the minimum (Specification,
 # section Port budgets).
 set spine_side_min 25
-set spine_inputs [get_ports {xreq_n_* xreq_s_* xrsp_in_* xcredit_*_in}]
+set spine_inputs [get_ports {xreq_n_* xreq_s_* xrsp_in_*}]
 set_input_delay {*}$outside -max 250 $spine_inputs
 set_input_delay {*}$outside -min $spine_side_min $spine_inputs
 set spine_outputs [get_ports {xreq_out_* xrsp_out_* xcredit_*_out}]
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Credit inputs pass the top's link reset gating after their spine register
+set credit_inputs [get_ports xcredit_*_in]
+set_input_delay {*}$outside -max 300 $credit_inputs
+set_input_delay {*}$outside -min $spine_side_min $credit_inputs
 
 set_input_delay {*}$outside -max 300 [get_ports {wm_* cfg_*}]
 set_input_delay {*}$outside -min $spine_side_min [get_ports {wm_* cfg_*}]
@@ -63,7 +68,7 @@ set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min $spine_side_min [get_ports rst_n]
 
 # Scan ports, idle in this mode
-set_input_delay {*}$outside -max 550 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 650 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -51,12 +51,14 @@ set_input_delay {*}$outside -min 0 [get_ports store_rsp_data*]
 
 # East inputs come from registers of the top, as in the functional mode
 set spine_side_min 25
-set spine_inputs [get_ports {xreq_n_* xreq_s_* xrsp_in_* xcredit_*_in}]
+set spine_inputs [get_ports {xreq_n_* xreq_s_* xrsp_in_*}]
 set_input_delay {*}$outside -max 250 $spine_inputs
 set_input_delay {*}$outside -min $spine_side_min $spine_inputs
 set spine_outputs [get_ports {xreq_out_* xrsp_out_* xcredit_*_out}]
 set_output_delay {*}$outside -max 300 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
+set_input_delay {*}$outside -max 300 [get_ports xcredit_*_in]
+set_input_delay {*}$outside -min $spine_side_min [get_ports xcredit_*_in]
 
 set_input_delay {*}$outside -max 300 [get_ports {wm_* cfg_* rst_n}]
 set_input_delay {*}$outside -min $spine_side_min [get_ports {wm_* cfg_* rst_n}]
