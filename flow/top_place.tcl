@@ -25,8 +25,10 @@ foreach inst [$block getInsts] {
         dict lappend members boundary_$boundary $inst
     } elseif {[regexp {^u_watermark_regs\.(row|pic)\\\[(\d+)\\\]} $name -> field bit]} {
         dict lappend members boundary_[expr {$bit / [dict get $per_core_width $field]}] $inst
-    } elseif {[regexp {^u_axi_regs\.u_register_file\.(cfg_\w+|status|error_seen)\\\[(\d+)\\\]} $name -> field bit]} {
+    } elseif {[regexp {^u_axi_regs\.u_register_file\.(cfg_\w+)\\\[(\d+)\\\]} $name -> field bit]} {
         dict lappend members tile_[expr {$bit / [dict get $per_core_width $field]}] $inst
+    } elseif {[regexp {^u_axi_regs\.u_register_file\.(status|error_seen)\\\[(\d+)\\\]} $name -> field bit]} {
+        dict lappend members status_[expr {$bit / [dict get $per_core_width $field]}] $inst
     } elseif {[string match u_axi_regs.* $name]} {
         dict lappend members registers $inst
     }
@@ -72,16 +74,18 @@ for {set c 0} {$c < 8} {incr c} {
 
 # Tile c's configuration copies and status registers split the path between
 # the register block and the tile. The tile's side has 0.30 ns of budget
-# against a whole cycle on the block's side. At 833 ps, with the copies 165 um
-# tileward of the midpoint, the block's side kept 126 to 191 ps while tile 7's
-# side missed by 14 ps, so they sit 250 um tileward, or beside the tile where
-# that is nearer. They give way southward to other regions.
+# against a whole cycle on the block's side. At 833 ps, with both 165 um
+# tileward of the midpoint, the block's side of the copies kept 126 to 191 ps
+# while tile 7's side missed by 14 ps, and with both at 250 um the status
+# read-back into the block missed by 17 ps. So the copies sit 250 um tileward
+# and the status registers 165 um, or beside the tile where that is nearer.
+# They give way southward to other regions.
 set block_y [expr {double([$die yMax]) / $dbu - 10.0}]
 for {set c 0} {$c < 8} {incr c} {
     set tile [[$block findInst u_tile_$c] getBBox]
     set tile_y [expr {([$tile yMin] + [$tile yMax]) / 2.0 / $dbu}]
-    set shift [expr {max(0.0, ($block_y - $tile_y) / 2 - 250.0)}]
-    guide tile_$c [expr {$tile_y + $shift}] 1
+    guide tile_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 250.0)}] 1
+    guide status_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 165.0)}] 1
 }
 
 # Placement
