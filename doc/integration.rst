@@ -52,79 +52,19 @@ wrong samples or a held fetch, with no error reported.
        and never stalls.
      - The tile cannot stop a read once it is granted.
 
-Release 1.1
------------
+Held-cycle count
+----------------
 
-Release 1.1 adds two registers for the software that schedules the cores
-(Interface, section Held-cycle count). ``HELD_CYCLES`` counts the cycles in
-which reads of the tile named in ``HELD_SELECT`` wait at its watermark
-gate, so software can see how long the pictures in flight hold each other
-up and set their overlap. To measure tile ``c``, write ``c`` to
-``HELD_SELECT`` (which also restarts the count), or write any value to
-``HELD_CYCLES`` to restart the count of the tile already selected, and
-read ``HELD_CYCLES`` later. The count saturates after about 4.3 s of held
-cycles at 1 GHz. Both registers are cleared by the core reset, and an
-access during the core reset ends with SLVERR, like the other core-domain
-registers.
-
-The ports, the pins, the outline and the tile are those of release 1.0,
-and so are the port budgets. The top's own layout changed in the ECO only:
-its GDS, netlist, SPEF and Liberty views are new, and its LEF is the same
-abstract of the same outline and pins. The chip takes the tile's views of
-release 1.0 and the top's views of release 1.1:
-
-=======  =====  ================================  ==========================================
-view     level  release 1.1                       make target
-=======  =====  ================================  ==========================================
-GDS      top    new                               ``eco-gds``
-netlist  top    new                               ``eco-views``
-SPEF     top    new, SS, TT and FF                ``eco-views``
-Liberty  top    new, SS, TT and FF                ``eco-views``
-SDC      top    unchanged (the same constraints)  ``eco-views``
-LEF      top    unchanged outline and pins        ``eco-views``
-all      tile   unchanged                         ``tile-gds``, ``tile-final-views``
-=======  =====  ================================  ==========================================
-
-The views of release 1.1 are under ``build/stitch_top_eco`` (GDS) and
-``build/stitch_top_eco/views``. Chain 32 holds 37 more flops, the new
-registers, so it is 1,999 flops long and gives its pattern back inverted
-(section Scan test). The other chains are unchanged.
-
-Release 1.2
------------
-
-Release 1.2 is a full spin of both levels with the held-cycle count in the
-RTL. The ports, their names, widths and budgets, the register map and the
-rules above stay as in release 1.1. For chip integration the following
-change:
-
-=======================  ===================================  ===================================
-item                     release 1.1                          release 1.2
-=======================  ===================================  ===================================
-tile outline (die)       97.416 x 116.640 um                  97.092 x 116.100 um
-tile core                95.256 x 114.480 um                  94.932 x 113.940 um
-tile lane band           3.296 um                             3.279 um
-top die                  132.84 x 976.05 um                   132.516 x 971.460 um
-tile channel             5.088 um                             5.052 um
-bump map                 VDD x 3.92 + 50 k, y 13.04 + 50 k    VDD x 3.76 + 50 k, y 10.72 + 50 k
-                         (Grid note)                          (Grid note, section Bump map)
-tile scan chains         2,714 / 2,714 / 2,714 / 2,712        2,685 / 2,685 / 2,685 / 2,683
-top chains 32 to 35      1,999 / 1,962 / 1,961 / 99           1,977 / 1,977 / 1,975 / 99
-=======================  ===================================  ===================================
-
-Every view of both levels changes: GDS, LEF (outline and pin positions),
-Liberty at SS, TT and FF, netlist, SPEF and SDC, built by ``make
-handoff``. The pin order and the pins' sides, layers and lane bands stay,
-and every pin moves with the band it is in. The tile's own register
-banks are clock-gated further (Specification, section Size), so the
-block's power at TT falls to 152.5 mW (top 25.2 mW, each tile 15.92 mW),
-and at SS and FF to 121.4 mW and 195.6 mW (section Power). The hold
-contract at the ports is unchanged, a minimum delay of 0 ps on every port
-group. Flat timing on the sign-off's parasitics keeps at least 7.1 ps of
-hold at FF on every path, the segment outputs at ``seg_data`` included,
-where release 1.1 kept 7.3 ps there. The top's own sign-off, which times
-the tiles by their views and reads the port budgets' reference register
-at its early arrival, shows +7.0 ps over all ports at FF.
+Two registers serve the software that schedules the cores (Interface,
+section Held-cycle count). ``HELD_CYCLES`` counts the cycles in which reads
+of the tile named in ``HELD_SELECT`` wait at its watermark gate, so
+software can see how long the pictures in flight hold each other up and
+set their overlap. To measure tile ``c``, write ``c`` to ``HELD_SELECT``
+(which also restarts the count), or write any value to ``HELD_CYCLES`` to
+restart the count of the tile already selected, and read ``HELD_CYCLES``
+later. The count saturates after about 4.3 s of held cycles at 1 GHz. Both
+registers are cleared by the core reset, and an access during the core
+reset ends with SLVERR, like the other core-domain registers.
 
 Clocks
 ------
@@ -205,23 +145,16 @@ that edge, so its minimum output delay (clock-to-output and wire, at the
 fast corner), counted from the edge at the block's registers, must be at
 least 0 ps.
 Counted from the edge at the block's clock port, it must be at least the
-block's mean insertion delay, which the sign-off's constraints took as
-follows (release run, record Sign-off from a clean checkout):
+block's mean insertion delay, which the sign-off's constraints take at
+each corner (section Clock insertion delay, column mean). A core's clock
+that reaches its registers ahead of the block's registers counts against
+this, and so does any skew of the chip's tree between them.
 
-======  ============  ============
-corner  ``clk``       ``axi_clk``
-======  ============  ============
-SS      591.1 ps      621.7 ps
-TT      427.8 ps      431.0 ps
-FF      333.7 ps      322.6 ps
-======  ============  ============
-
-A core's clock that reaches its registers ahead of the block's registers
-counts against this, and so does any skew of the chip's tree between them.
 For an output, the block keeps the old value until the edge at its
-registers, with at least 7.3 ps to spare at FF on the same layout (output
-hold at ``seg_data[1119]``, timed on the sign-off's parasitics). A core's capturing register may need no more
-hold time than the wire from the block's pin and that margin give it.
+registers, with at least 7.4 ps to spare at FF (flat timing of the release
+run on the sign-off's parasitics, output hold at ``seg_data[2495]`` from
+tile 7). A core's capturing register may need no more hold time than the
+wire from the block's pin and that margin give it.
 
 Scan test
 ---------
@@ -249,35 +182,32 @@ mode ``scan_en`` and ``test_mode`` must be 0.
 
 The chains are stitched by place after global placement and put in
 clock-leaf order once the clock tree is built, each keeping its flops. The
-lengths are those of the layouts of the release run (the tile's clock-tree
-stage and the top's scan stage in the build logs), and that run's shift
-check (``make checks``) shifted a pattern through all 36 chains of the
-routed netlists and got it back after exactly these lengths.
+lengths are those of the layouts of the release run (the floorplan checks
+of both levels in its log), and that run's shift check (``make checks``)
+shifted a pattern through all 36 chains of the routed netlists and got it
+back after exactly these lengths.
 
 ==========  ===========  ============  ===========================  ===============
 chains      ports        clock         flops per chain              output
 ==========  ===========  ============  ===========================  ===============
-0 to 31     31:0         ``clk``       2,714 (chains 4c to 4c+2),   as shifted in
-                                       2,712 (chain 4c+3)
-32, 33      32, 33       ``clk``       1,962                        as shifted in
-34          34           ``clk``       1,961                        inverted
+0 to 31     31:0         ``clk``       2,685 (chains 4c to 4c+2),   inverted
+                                       2,683 (chain 4c+3)
+32, 33      32, 33       ``clk``       1,977                        inverted
+34          34           ``clk``       1,975                        inverted
 35          35           ``axi_clk``   99                           inverted
 ==========  ===========  ============  ===========================  ===============
 
-In release 1.1 chain 32 holds the 37 new flops as well, 1,999 in all, and
-gives its pattern back inverted. The ECO's scan check shifted all 36 chains
-of its netlist with that length.
-
-Tile ``c`` owns chains ``4c`` to ``4c+3``, which hold all 10,854 of its
-flops. Chains 32 to 35 hold 5,984 of the top's 5,988 flops. The four left
+Tile ``c`` owns chains ``4c`` to ``4c+3``, which hold all 10,738 of its
+flops. Chains 32 to 35 hold 6,028 of the top's 6,032 flops. The four left
 out are the two stages of each reset synchroniser, which sample a pin that
 may change at any time and are bypassed in ``test_mode``. A chain of odd
-length gives its pattern back inverted. The longest chain needs 2,714 shift
-cycles, 27.1 us at 100 MHz, and the shift check ran 2,842 (128 more, to
-compare the output).
+length gives its pattern back inverted, and every chain is of odd length.
+The longest chain needs 2,685 shift cycles, 26.9 us at 100 MHz, and the
+shift check ran 2,813 (128 more, to compare the output).
 
 The same run signed off ``shift`` at SS, TT and FF with a setup slack of at
-least 4.47 ns (SS) and a hold slack of at least 2.7 ps (FF).
+least 4.46 ns (SS, the top) and a hold slack of at least 6.4 ps (FF, the
+tile).
 
 A capture cycle needs ``scan_en`` at 0 with ``test_mode`` still at 1, and
 that combination is in no mode of the sign-off, since ``func`` holds
@@ -315,8 +245,8 @@ The core pins are on the west edge, each core's pins in line with its
 tile, and its watermark pins beside the channel south of that tile. The
 AXI4-Lite pins, ``axi_clk`` and ``axi_rst_n`` are on the north edge, and
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports on the
-east edge. The outline is 132.84 um by 976.05 um (placement check of the
-top's sign-off).
+east edge. The outline is 132.516 um by 971.460 um (the top's sign-off in
+the release run).
 
 The block routes signals on M1 to M7. M8 and M9 carry the block's power
 mesh under the bumps, so the chip must route no signal on M8 or M9 anywhere
@@ -332,18 +262,7 @@ Power
 The table gives the power over the peak workload's measured window (715 to
 3,715 ns of the bench run ``workload``, every tile sending a segment each
 cycle while serving its partner), on the routed layouts of the release run
-(record Sign-off from a clean checkout).
-
-=================  ==========  ==========  =============================
-corner             top's own   each tile   whole block (top and 8 tiles)
-=================  ==========  ==========  =============================
-SS, 0.63 V, 100 C  20.9 mW     13.65 mW    130.1 mW
-TT, 0.70 V, 25 C   26.1 mW     17.17 mW    163.5 mW
-FF, 0.77 V, 0 C    32.9 mW     22.09 mW    209.6 mW
-=================  ==========  ==========  =============================
-
-The budget should take the FF figure, 209.6 mW, which is the highest.
-These are release 1.0's figures. Release 1.2 draws less:
+(record Sign-off from a clean checkout, run 8).
 
 =================  ==========  ==========  =============================
 corner             top's own   each tile   whole block (top and 8 tiles)
@@ -353,25 +272,23 @@ TT, 0.70 V, 25 C   25.2 mW     15.92 mW    152.5 mW
 FF, 0.77 V, 0 C    31.8 mW     20.48 mW    195.6 mW
 =================  ==========  ==========  =============================
 
-For release 1.2 the budget should take 195.6 mW. The TT figures are the
-sign-off's, and all three come from ``make tile-power-corners`` and
-``top-power-corners`` (TT from ``tile-power-classes`` and
-``top-power-classes``, within 0.01% of the sign-off's) on the layouts of
-the release run, with the same sessions as below.
-Leakage is below 1 mW at every corner (0.74 mW at SS).
+The budget should take the FF figure, 195.6 mW, which is the highest.
+Leakage is below 1 mW at every corner (0.71 mW at SS).
 
 The TT figures are the sign-off's own (power check of both levels). The SS
-and FF figures were measured the same way in one OpenROAD session per
-corner and level: the routed DEF with the kit's LEF, the kit's Liberty files
-of the corner, the sign-off's extracted parasitics and port loads, and the
-activity file that the sign-off's power check wrote from the bench run.
-The top's session reads the tile's Liberty view of the corner, with its
-clock-to-output arcs read as combinational arcs as the sign-off reads them
-at TT, and counts no power inside the tiles. Each tile's power comes from
-the tile's own session and activity (that of tile 0 in the bench run) and
-is counted eight times. Run at TT, the same sessions give the sign-off's
-figures exactly (26.15 mW and 17.17 mW), and in the SS and FF sessions
-every pin took its activity from the file.
+and FF figures come from ``make tile-power-corners`` and
+``top-power-corners``, one OpenROAD session per corner and level: the
+routed DEF with the kit's LEF, the kit's Liberty files of the corner, the
+sign-off's extracted parasitics and port loads, and the activity file that
+the sign-off's power check wrote from the bench run. The top's session
+reads the tile's Liberty view of the corner, with its clock-to-output arcs
+read as combinational arcs as the sign-off reads them at TT, and counts no
+power inside the tiles. Each tile's power comes from the tile's own
+session and activity (that of tile 0 in the bench run) and is counted
+eight times. Run at TT, the same sessions give the sign-off's figures
+within 0.01% (15.918 against 15.919 mW a tile, 152.494 against 152.500 mW
+the block), and in the SS and FF sessions every pin took its activity from
+the file.
 
 Views and corners
 -----------------
@@ -387,31 +304,25 @@ FF      0.77 V, 0 C     hold
 The chip should time the block at each corner with the block's Liberty view
 of that corner, or with the netlist and SPEF under the top's constraints.
 The sign-off checked setup and hold at all three corners in both modes.
-The margins that bind are setup at SS and hold at FF: +23.4 and +7.0 ps in
-release 1.2 at the top, +25.8 and +6.4 ps in its tile, and +19.8 and
-+7.1 ps in flat timing. Release 1.1 had +25.2 and +2.7 ps at the top. Its
-setup figure was +21.7 ps in release 1.0 on the same path, and the 3.5 ps
-came from the reference of the port budgets, not from the path (record ECO
-of release 1.1). The Liberty
-views model the ``func`` mode only, because they are written under the
-``func`` constraints. Timing of scan shift at the chip needs the netlist,
-the SPEF and the constraints of ``shift`` in the repository.
+The margins that bind are setup at SS and hold at FF: +23.4 and +7.0 ps at
+the top, +25.8 and +6.4 ps in its tile, and +19.8 and +7.1 ps in flat
+timing. The Liberty views model the ``func`` mode only, because they are
+written under the ``func`` constraints. Timing of scan shift at the chip
+needs the netlist, the SPEF and the constraints of ``shift`` in the
+repository.
 
 Some figures rest on an estimate or an ideal:
 
 * The static drop (Grid note, section Power and drop) takes ideal supplies
   at the bump points, with no bump or package resistance, and covers no
   dynamic drop. It is computed at the TT power. No drop analysis was run
-  at FF, where the current is 1.17 times that at TT (209.6 mW at 0.77 V
-  against 163.5 mW at 0.70 V).
+  at FF, where the current is 1.17 times that at TT (195.6 mW at 0.77 V
+  against 152.5 mW at 0.70 V).
 * Power comes from a simulation without cell delays, so glitch power is
   left out. Every tile is counted at the power of tile 0.
 * The kit has one set of extraction rules, so the parasitics are the same
   at every corner.
 * Electromigration is not checked, since the kit gives no current limits.
-* The clock insertion delays below come from the flow's extraction. On the
-  sign-off's own extraction the same session gives the sign-off's means,
-  7.5 ps later for ``clk`` at TT (453.8 ps against 446.3 ps).
 
 Hand-off views
 --------------
@@ -455,38 +366,129 @@ Clock insertion delay
 ---------------------
 
 The table gives the insertion delay of ``clk`` and ``axi_clk`` from the
-block's clock ports to its registers, the tiles' registers included, with
-the 5% derates of the constraints (minimum early, maximum late). The last
-column is the difference of the two clocks' mean arrivals at the top's own
-registers, which is the skew between the two ports that a chip tree would
-see if it balanced each port to its own insertion delay. The block's
-timing assumes the two ports are driven with aligned edges, and the limit
-of 40 ps between them (section Clocks) stays.
+block's clock ports, with the 5% derates of the constraints (minimum
+early, maximum late), on the layouts of the release run (record Sign-off
+from a clean checkout, run 8). Minimum and maximum cover every register,
+the tiles' registers included. The mean is taken over the top's own
+registers, midway between early and late arrival, and is the figure from
+which the constraints count the port budgets. The last column is the
+difference of the two clocks' means, which is the skew between the two
+ports that a chip tree would see if it balanced each port to its own
+insertion delay. At FF that uses 36.2 ps of the 40 ps that the constraints
+allow between the ports (section Clocks), so the chip should drive the two
+ports with aligned edges instead.
 
 ======  ========  ========  =========  ============  ============  =============  ===============
 corner  ``clk``   ``clk``   ``clk``    ``axi_clk``   ``axi_clk``   ``axi_clk``    ``clk`` minus
         min       max       mean       min           max           mean           ``axi_clk``
 ======  ========  ========  =========  ============  ============  =============  ===============
-SS      485.3     635.5     564.5      583.9         664.6         624.0          -59.5
-TT      347.9     464.8     403.3      404.5         460.6         432.4          -29.1
-FF      270.7     366.1     311.4      302.6         345.0         323.5          -12.1
+SS      519.4     698.6     603.8      552.8         629.3         590.9          +12.9
+TT      380.3     509.5     438.4      383.3         436.3         409.6          +28.8
+FF      298.7     411.2     342.8      286.9         326.9         306.6          +36.2
 ======  ========  ========  =========  ============  ============  =============  ===============
 
-All figures are in ps, for the rising edge.
+All figures are in ps, for the rising edge. The ``clk`` minimum lies at the
+registers of tile 4 and the ``clk`` maximum at the watermark registers of
+core 7 at TT and FF and a register of spine link 3 at SS. The eight tiles'
+``clk`` pins and the tile's own tree, from its pin to its 10,738
+registers, give:
 
-The figures were measured on the routed top that the release run rebuilt
-(record Sign-off from a clean checkout, release run), in one OpenROAD
-session per corner: the kit's LEF and the
-tile's LEF, the routed DEF, the kit's Liberty files of the corner and the
-tile's Liberty view of that corner, the flow's parasitics
-(``build/stitch_top/final.spef``) and the top's ``func`` constraints, with
-propagated clocks. Minimum and maximum are those that
-``report_clock_latency -include_internal_latency`` prints, and each mean is
-the average over the top's own registers of the midpoint between early and
-late arrival. ``make top-hold-report`` prints the minimum and maximum
-again for a new layout, one corner a session.
+======  ===========  ===========  ===========  ===========  ===========  ===========
+corner  tile pins    tile pins    tile pins    in the tile  in the tile  in the tile
+        min          max          mean         min          max          mean
+======  ===========  ===========  ===========  ===========  ===========  ===========
+SS      311.9        364.9        337.2        214.7        288.0        253.0
+TT      234.4        275.9        254.3        148.4        200.4        175.4
+FF      188.7        223.5        205.3        110.8        153.2        133.1
+======  ===========  ===========  ===========  ===========  ===========  ===========
 
-The ``axi_clk`` chain is trimmed at FF, where the crossing paths' hold is
-judged, so at SS the ``axi_clk`` registers come out later than the mean of
-``clk``. The crossing paths keep their setup slack at SS (Specification,
-section Clock distribution).
+The earliest pin is that of tile 4 and the latest that of tile 7 at every
+corner. The tile's figures are those of the tile alone under its own
+``func`` constraints. Its Liberty view carries its tree as clock-tree-path
+arcs, which the top's timer reads as 207.5, 145.9 and 109.9 ps at the
+earliest at SS, TT and FF.
+
+The figures were measured in one OpenROAD session per corner and level on
+the release run's sign-off outputs: its layout (``layout/final.odb``), its
+extraction of the corner (``parasitics/SS.spef`` and so on), the Liberty
+files that its timing session of the corner read (the tile's view of the
+corner among them at the top) and the ``func`` constraints of commit
+``d5c44c3``, read after the SPEF, with propagated clocks. Minimum and
+maximum are those that ``report_clock_latency -include_internal_latency``
+prints. The means match the sign-off's own figures to 0.1 ps
+(``clock_arrival_clk_func_SS_ns`` and the like, lines 97 to 102 of the
+top's ``report.json`` and 93 to 95 of the tile's).
+
+The ``axi_clk`` chain is matched to ``clk`` at the crossing registers, not
+to the mean of all registers (Specification, section Clock distribution),
+which is why the two means differ. The crossing paths keep their setup and
+hold slack at every corner.
+
+Release history
+---------------
+
+The sections above give release 1.2, which is signed off at commit
+``d5c44c3``. Releases 1.0 and 1.1 are rebuilt at their own commits
+(``4573693`` and ``01bdead``), and the figures of these notes that changed
+between releases are below.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 added the held-cycle count as an ECO of the released top. The
+ports, the pins, the outline, the port budgets and the tile stayed those of
+release 1.0. The top's GDS, netlist, SPEF and Liberty views at SS, TT and
+FF were new (``make eco-gds`` and ``eco-views``, under
+``build/stitch_top_eco`` at that commit), its LEF was the same abstract of
+the same outline and pins, and its SDC was unchanged. The chip took the
+tile's views of release 1.0 with the top's views of release 1.1. Chain 32
+held the 37 new flops as well, 1,999 in all, and gave its pattern back
+inverted.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a full spin of both levels with the held-cycle count in the
+RTL. The ports, their names, widths and budgets, the register map and the
+rules above stay as in release 1.1, and so does the hold contract at the
+ports (a minimum delay of 0 ps on every port group). Every view of both
+levels changes (GDS, LEF with outline and pin positions, Liberty, netlist,
+SPEF and SDC). The pin order and the pins' sides, layers and lane bands
+stay, and every pin moves with the band it is in. The bump map is new
+(Grid note, section Bump map).
+
+==================================  ===================  ===================  ===================
+figure                              release 1.0          release 1.1          release 1.2
+==================================  ===================  ===================  ===================
+tile outline (die), um              97.416 x 116.640     97.416 x 116.640     97.092 x 116.100
+tile core, um                       95.256 x 114.480     95.256 x 114.480     94.932 x 113.940
+tile lane band, um                  3.296                3.296                3.279
+top die, um                         132.84 x 976.05      132.84 x 976.05      132.516 x 971.460
+tile channel, um                    5.088                5.088                5.052
+bump map (Grid note)                VDD x 3.92 + 50 k,   VDD x 3.92 + 50 k,   VDD x 3.76 + 50 k,
+                                    y 13.04 + 50 k       y 13.04 + 50 k       y 10.72 + 50 k
+tile chains                         2,714 / 2,714 /      2,714 / 2,714 /      2,685 / 2,685 /
+                                    2,714 / 2,712        2,714 / 2,712        2,685 / 2,683
+top chains 32 to 35                 1,962 / 1,962 /      1,999 / 1,962 /      1,977 / 1,977 /
+                                    1,961 / 99           1,961 / 99           1,975 / 99
+power SS / TT / FF, block, mW       130.1 / 163.5 /      -- / 163.6 / --      121.4 / 152.5 /
+                                    209.6                                     195.6
+top setup SS / hold FF, ps          +21.7 / +2.7         +25.2 / +2.7         +23.4 / +7.0
+``clk`` mean, SS / TT / FF, ps      591.1 / 427.8 /      --                   603.8 / 438.4 /
+                                    333.7                                     342.8
+``axi_clk`` mean, SS / TT / FF, ps  621.7 / 431.0 /      --                   590.9 / 409.6 /
+                                    322.6                                     306.6
+``clk`` min to max, SS, ps          485.3 to 635.5 (1)   --                   519.4 to 698.6
+``clk`` min to max, TT, ps          347.9 to 464.8 (1)   --                   380.3 to 509.5
+``clk`` min to max, FF, ps          270.7 to 366.1 (1)   --                   298.7 to 411.2
+``axi_clk`` min to max, SS, ps      583.9 to 664.6 (1)   --                   552.8 to 629.3
+``axi_clk`` min to max, TT, ps      404.5 to 460.6 (1)   --                   383.3 to 436.3
+``axi_clk`` min to max, FF, ps      302.6 to 345.0 (1)   --                   286.9 to 326.9
+==================================  ===================  ===================  ===================
+
+(1) On the flow's extraction (``final.spef``), which put the ``clk`` mean
+22 to 27 ps earlier than the sign-off's extraction and the ``axi_clk`` mean
+within 3 ps of it. The means of both releases are the sign-off's. The
+dashes mark figures that these notes never gave for release 1.1. Its setup
+moved from +21.7 to +25.2 ps through the reference register of the port
+budgets, not through its path (record ECO of release 1.1).
