@@ -102,6 +102,7 @@ Records:
 * O: Hold at the top against the sign-off's extraction
 * P: Port budgets and the corners of a session
 * Q: Tile clock skew (runs of the clock-tree stage alone, not listed above)
+* R: Port skew of release 1.2 (the release run's port skew and its cause)
 
 The testbench of release 1.1 has its own record, Release 1.1 testbench:
 held-cycle count.
