@@ -103,6 +103,7 @@ Records:
 * P: Port budgets and the corners of a session
 * Q: Tile clock skew (runs of the clock-tree stage alone, not listed above)
 * R: Port skew of release 1.2 (the release run's port skew and its cause)
+* S: Worst paths of release 1.2 (the release run's worst setup and hold paths of each level)
 
 The testbench of release 1.1 has its own record, Release 1.1 testbench:
 held-cycle count.
