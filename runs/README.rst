@@ -107,3 +107,10 @@ Records:
 
 The testbench of release 1.1 has its own record, Release 1.1 testbench:
 held-cycle count.
+
+``runs/signoff.csv`` holds the figures that the sign-off's ``record`` check
+compares, a row for each configuration and figure, and a run with
+``--record`` renews those of its own configuration. It holds the rows of
+``stitch_tile`` and ``stitch_top``. The rows of release 1.1's ECO top
+(``stitch_top_eco``), whose configuration left the head with the fold of
+release 1.1, are at commit ``01bdead``.

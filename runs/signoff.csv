@@ -37,23 +37,3 @@ stitch_top,setup_slack_ns,0.023379
 stitch_top,synth_cells,11896
 stitch_top,timed_endpoints,43796
 stitch_top,wire_length_um,1.00974e+06
-stitch_top_eco,bench_cross_request_cycles,8
-stitch_top_eco,bench_cross_return_cycles,6
-stitch_top_eco,bench_crossing_rate_permille,999
-stitch_top_eco,bench_neighbour_rate_permille,1000
-stitch_top_eco,bench_segment_rate_permille,1000
-stitch_top_eco,bench_workload_end_ns,3715
-stitch_top_eco,bench_workload_start_ns,715
-stitch_top_eco,cell_area_um2,4296.35
-stitch_top_eco,core_area_um2,129658
-stitch_top_eco,die_area_um2,129658
-stitch_top_eco,excepted_endpoints,54
-stitch_top_eco,exceptions,7
-stitch_top_eco,hold_slack_ns,0.002709
-stitch_top_eco,max_delays_ns,1
-stitch_top_eco,period_ns,1
-stitch_top_eco,power_mw,163.587
-stitch_top_eco,setup_slack_ns,0.025228
-stitch_top_eco,synth_cells,11997
-stitch_top_eco,timed_endpoints,43761
-stitch_top_eco,wire_length_um,1.02025e+06
