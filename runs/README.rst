@@ -9,75 +9,95 @@ edges over capacity, DRC the router's markers on the final layout. Area is
 cell area without fill. The last column names the record of each run, as
 listed below the notes.
 
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
-level  time   stage reached             WNS (ps)  TNS (ps)  hold     overflow  DRC  area (um2)  record
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
-tile   16:39  detailed placement        -55.0     -62.9     --       --        --   4,895 (1)   A
-tile   17:27  detailed placement        +76.2     0         --       --        --   5,002 (1)   A
-tile   18:52  detailed placement        +63.2     0         --       --        --   --          B
-tile   18:50  routed, sign-off (2)      +25.9     0         +5.3     0         0    6,420       C
-tile   20:23  routed, sign-off          +34.8     0         +4.8     0         0    6,374       C
-tile   23:45  routed, sign-off PASS     +34.8     0         +4.8     0         0    6,374       C
-top    17:07  detailed placement (3)    -56       -34,000   --       --        --   --          D
-top    17:30  detailed placement (3)    +71.2     0         +29.3    --        --   --          D
-top    18:17  detailed placement        +64.8     0         +18.2    --        --   --          E
-top    21:20  routed, sign-off          -26.7     -117.9    met      107 (4)   0    96,828 (5)  F
-top    23:05  routed, sign-off (6)      +3.4      0         +2.3     208 (4)   0    96,629 (5)  G
-top    01:10  routed, sign-off PASS     +3.4      0         +2.3     208 (4)   0    96,629 (5)  F
-tile   02:35  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       H
-top    03:46  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
-tile   04:29  clean make signoff PASS   +34.8     0         +4.8     0         0    6,374       H
-top    05:44  clean make signoff PASS   +3.4      0         +2.3     208 (4)   0    96,629 (5)  H
-tile   09:17  routed, sign-off PASS     +50.4     0         +6.1     1         0    5,916       I
-top    08:28  routed, sign-off (7)      +7.4      0         -7.0     --        0    95,629 (5)  I
-top    08:50  routed, sign-off (7)      +12.7     0         -0.1     --        0    95,705 (5)  I
-top    09:17  routed, sign-off (7)      +17.1     0         +0.8     --        0    95,597 (5)  I
-top    09:28  routed, sign-off (7)      +21.7     0         +2.7     16 (4)    0    95,633 (5)  I
-ECO    15:03  routed, sign-off (8)      +21.5     0         +2.7     --        0    95,673 (5)  J
-ECO    15:30  routed, sign-off (8)      +25.2     0         +2.7     --        --   95,672 (5)  J
-ECO    16:28  routed, sign-off PASS     +25.2     0         +2.7     0         0    95,672 (5)  J
-tile   18:52  clean make signoff PASS   +50.4     0         +6.1     1         0    5,916       H
-top    19:37  clean make signoff PASS   +21.7     0         +2.7     16 (4)    0    95,633 (5)  H
-ECO    19:39  clean make signoff PASS   +25.2     0         +2.7     0         0    95,672 (5)  H
-top    20:57  routed, sign-off (9)      +6.7      0         +1.1     --        0    --          K, O
-tile   21:27  routed, sign-off (10)     +53.9     0         +6.0     --        0    5,799       K, M
-top    21:45  routed, sign-off (7)      +3.9      0         +5.9     --        --   --          O
-top    22:07  routed, sign-off (7)      +15.5     0         +5.6     --        --   --          O
-top    22:29  routed, sign-off (7)      +26.4     0         +5.8     --        --   --          N
-top    22:43  routed, sign-off (7)      +13.9     0         +5.7     --        --   --          O
-tile   22:47  routed, sign-off PASS     +25.8     0         +3.7     --        0    5,812       O
-top    22:57  routed, sign-off (7)      +5.6      0         +6.1     --        --   --          O
-top    23:05  routed, sign-off (7)      +13.2     0         +6.0     --        --   --          O
-top    23:26  routed, sign-off (11)     --        --        --       --        --   --          O
-tile   23:13  routed, sign-off PASS     +25.8     0         +6.4     --        0    5,813       O
-top    00:14  routed, sign-off (12)     +18.0     0         +6.1     --        0    --          O
-top    00:57  routed, sign-off PASS     +22.8     0         +6.4     --        0    --          O
-top    01:08  routed, sign-off PASS     +23.4     0         +7.0     --        0    --          O
-top    02:02  routed, sign-off (7)      +23.4     0         +7.0     --        --   --          P
-top    02:21  routed, sign-off PASS     +23.4     0         +7.0     --        0    --          P
-tile   02:37  clean make signoff PASS   +25.8     0         +6.4     --        0    5,813       H
-top    03:00  clean make signoff PASS   +23.4     0         +7.0     --        0    --          H
-=====  =====  ========================  ========  ========  =======  ========  ===  ==========  ======
+=====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
+level  date        time   commit        stage reached            WNS (ps)  TNS (ps)  hold   overflow      DRC  area (um2)    record
+=====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
+tile   2026-12-20  16:39  not recorded  detailed placement       -55.0     -62.9     --     --            --   4,895 (1)     A
+tile   2026-12-20  17:27  not recorded  detailed placement       +76.2     0         --     --            --   5,002 (1)     A
+tile   2026-12-20  18:52  not recorded  detailed placement       +63.2     0         --     --            --   --            B
+tile   2026-12-20  18:50  42588e6       routed, sign-off (2)     +25.9     0         +5.3   0             0    6,420         C
+tile   2026-12-20  20:23  42588e6       routed, sign-off         +34.8     0         +4.8   0             0    6,374         C
+tile   2026-12-20  23:45  42588e6       routed, sign-off PASS    +34.8     0         +4.8   0             0    6,374         C
+top    2026-12-20  17:07  not recorded  detailed placement (3)   -56       -34,000   --     --            --   --            D
+top    2026-12-20  17:30  not recorded  detailed placement (3)   +71.2     0         +29.3  --            --   --            D
+top    2026-12-20  18:17  not recorded  detailed placement       +64.8     0         +18.2  --            --   --            E
+top    2026-12-20  21:20  not recorded  routed, sign-off         -26.7     -117.9    met    107 (4)       0    96,828 (5)    F
+top    2026-12-20  23:05  26ba28e       routed, sign-off (6)     +3.4      0         +2.3   208 (4)       0    96,629 (5)    G
+top    2026-12-21  01:10  26ba28e       routed, sign-off PASS    +3.4      0         +2.3   208 (4)       0    96,629 (5)    F
+tile   2026-12-21  02:35  fca4dd9       clean make signoff PASS  +34.8     0         +4.8   0             0    6,374         H
+top    2026-12-21  03:46  fca4dd9       clean make signoff PASS  +3.4      0         +2.3   208 (4)       0    96,629 (5)    H
+tile   2026-12-21  04:29  ce12e9a       clean make signoff PASS  +34.8     0         +4.8   0             0    6,374         H
+top    2026-12-21  05:44  ce12e9a       clean make signoff PASS  +3.4      0         +2.3   208 (4)       0    96,629 (5)    H
+tile   2026-12-21  09:17  6e77afb       routed, sign-off PASS    +50.4     0         +6.1   1             0    5,916         I
+top    2026-12-21  08:28  none          routed, sign-off (7)     +7.4      0         -7.0   --            0    95,629 (5)    I
+top    2026-12-21  08:50  none          routed, sign-off (7)     +12.7     0         -0.1   --            0    95,705 (5)    I
+top    2026-12-21  09:17  none          routed, sign-off (7)     +17.1     0         +0.8   --            0    95,597 (5)    I
+top    2026-12-21  09:28  36ee2b3       routed, sign-off (7)     +21.7     0         +2.7   16 (4)        0    95,633 (5)    I
+ECO    2026-12-21  15:03  67be8f8       routed, sign-off (8)     +21.5     0         +2.7   --            0    95,673 (5)    J
+ECO    2026-12-21  15:30  ea2c610       routed, sign-off (8)     +25.2     0         +2.7   --            --   95,672 (5)    J
+ECO    2026-12-21  16:28  ea2c610       routed, sign-off PASS    +25.2     0         +2.7   0             0    95,672 (5)    J
+tile   2026-12-21  18:52  01bdead       clean make signoff PASS  +50.4     0         +6.1   1             0    5,916         H
+top    2026-12-21  19:37  01bdead       clean make signoff PASS  +21.7     0         +2.7   16 (4)        0    95,633 (5)    H
+ECO    2026-12-21  19:39  01bdead       clean make signoff PASS  +25.2     0         +2.7   0             0    95,672 (5)    H
+top    2026-12-21  20:57  d563037       routed, sign-off (9)     +6.7      0         +1.1   not recorded  0    not recorded  K, O
+tile   2026-12-21  21:27  not recorded  routed, sign-off (10)    +53.9     0         +6.0   not recorded  0    5,799         K, M
+top    2026-12-21  21:45  93270f1       routed, sign-off (7)     +3.9      0         +5.9   not recorded  --   94,949 (13)   O
+top    2026-12-21  22:07  aa3054a       routed, sign-off (7)     +15.5     0         +5.6   not recorded  --   95,132 (13)   O
+top    2026-12-21  22:29  5772a87       routed, sign-off (7)     +26.4     0         +5.8   not recorded  --   94,864 (13)   N
+top    2026-12-21  22:43  not recorded  routed, sign-off (7)     +13.9     0         +5.7   not recorded  --   94,751 (13)   O
+tile   2026-12-21  22:47  a1a2be4       routed, sign-off PASS    +25.8     0         +3.7   not recorded  0    5,812         O
+top    2026-12-21  22:57  8fcc4b7       routed, sign-off (7)     +5.6      0         +6.1   not recorded  --   94,804 (13)   O
+top    2026-12-21  23:05  d27eaa0       routed, sign-off (7)     +13.2     0         +6.0   not recorded  --   94,820 (13)   O
+top    2026-12-21  23:26  not recorded  routed, sign-off (11)    --        --        --     not recorded  --   not recorded  O
+tile   2026-12-21  23:13  8fcc4b7       routed, sign-off PASS    +25.8     0         +6.4   1             0    5,813         O
+top    2026-12-22  00:14  0fac60a       routed, sign-off (12)    +18.0     0         +6.1   not recorded  0    not recorded  O
+top    2026-12-22  00:57  567fe3e       routed, sign-off PASS    +22.8     0         +6.4   not recorded  0    94,766 (13)   O
+top    2026-12-22  01:08  4e7f119       routed, sign-off PASS    +23.4     0         +7.0   not recorded  0    94,819 (13)   O
+top    2026-12-22  02:02  54df358       routed, sign-off (7)     +23.4     0         +7.0   53 (14)       --   94,859 (5)    P
+top    2026-12-22  02:21  54df358       routed, sign-off PASS    +23.4     0         +7.0   53 (14)       0    94,859 (5)    P
+tile   2026-12-22  02:37  d5c44c3       clean make signoff PASS  +25.8     0         +6.4   1             0    5,813         H, R, S
+top    2026-12-22  03:00  d5c44c3       clean make signoff PASS  +23.4     0         +7.0   53 (14)       0    94,859 (5)    H, R, S
+=====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
-layout, timing and decks only. (3) With stand-in tile views. (4) Edges over the 0.25-adjusted
-capacity, all with free tracks. (5) Tiles included. Times are of
-2026-12-20, and from 01:10 on of 2026-12-21; the repository's history gives the
-commit of each state. (6) A scratch copy of the configuration, run on
-slack and clocks only. (7) The sign-off's ``slack`` check alone, with an
-``--out`` of its own. (8) The release 1.1 ECO of the released top, signed
-off on some groups only: the first layout's address view also took the
-address registers' hold paths (``equiv`` failed), the second is the
-fixed one. (9) Release 1.2's baseline, the folded design laid out with the
-released scripts: ``clocks`` failed on port skew (72 ps against 50), and
-``levels`` and ``record`` on the changed RTL. (10) ``ir`` failed on feed
-points of the old outline, and ``record`` on the moved figures. (11)
-``clocks`` failed on port skew again (72 ps, eleven watermark registers on
-a far tap), and the run was stopped. (12) ``electrical`` failed on the
-slew of the unbuffered ``test_mode`` net (2.3 ns). From 20:57 on the
-times are of the evening of 2026-12-21 and, after midnight, of
-2026-12-22. The last two top runs and the 23:13 tile run recorded their
-figures with ``--record``; the flat check failed on both top layouts
+layout, timing and decks only. (3) With stand-in tile views. (4) Edges over
+the 0.25-adjusted capacity, all with free tracks. (5) Tiles included. (6) A
+scratch copy of the configuration, run on slack and clocks only. (7) The
+sign-off's ``slack`` check alone, with an ``--out`` of its own. (8) The
+release 1.1 ECO of the released top, signed off on some groups only: the
+first layout's address view also took the address registers' hold paths
+(``equiv`` failed), the second is the fixed one. (9) Release 1.2's
+baseline, the folded design laid out with the released scripts:
+``clocks`` failed on port skew (72 ps against 50), and ``levels`` and
+``record`` on the changed RTL. (10) ``ir`` failed on feed points of the
+old outline, and ``record`` on the moved figures. (11) ``clocks`` failed
+on port skew again (72 ps, eleven watermark registers on a far tap), and
+the run was stopped. (12) ``electrical`` failed on the slew of the
+unbuffered ``test_mode`` net (2.3 ns). (13) Tiles included, counted on the
+sign-off run's own copy of the layout (``layout/final.odb``) as the flow's
+final report counts it, every cell but fill and decaps, since later builds
+overwrote the flow's log of that layout. (14) The most of the layout's
+global routes, 26 and then 31 edges in the route stage and 6 and then 53
+in the repair stage (``7_route.log`` and ``7_repair.log`` of the release
+run, and the same in the in-place build of the 02:02 and 02:21 runs), all
+with free tracks. The tile's overflow in release 1.2 is that of its
+``route.log``, in the release run and in the in-place build of 22:55 that
+the 23:13 run read, which made the same layout.
+
+The commit is the one whose scripts and sources built the layout that the
+run read: the clone's commit for a run from a clean checkout, and
+otherwise the one that the run's record, a commit message or the run's
+own outputs tie to that layout. A run made before its change was committed
+names the commit that took the change in just after it. "none" marks a
+layout that was tried and not kept, and "not recorded" a figure or commit
+that no log, record or message gives: the first runs of 2026-12-20 read a
+flow and RTL that were first committed after them, layout G was built
+before the top's default tile views became the routed tile's
+(``26ba28e``), and the logs of most layouts of release 1.2 were
+overwritten by the next build in the same folder.
+
+The 00:57 and 01:08 top runs and the 23:13 tile run recorded their figures
+with ``--record``, and the flat check failed on both of those top layouts
 (-8.3 ps, then -0.5 ps of hold at FF). The 02:21 top run, after the last
 hold round at FF alone, recorded its figures with ``--record`` too, and
 the flat check passed on its layout (+7.1 ps of hold at FF). The last two
