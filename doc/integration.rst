@@ -415,7 +415,8 @@ files that its timing session of the corner read (the tile's view of the
 corner among them at the top) and the ``func`` constraints of commit
 ``d5c44c3``, read after the SPEF, with propagated clocks. Minimum and
 maximum are those that ``report_clock_latency -include_internal_latency``
-prints. The means match the sign-off's own figures to 0.1 ps
+prints, and at the tiles' pins their earliest early and latest late
+arrivals. The means match the sign-off's own figures to 0.1 ps
 (``clock_arrival_clk_func_SS_ns`` and the like, lines 97 to 102 of the
 top's ``report.json`` and 93 to 95 of the tile's).
 
