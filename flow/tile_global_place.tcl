@@ -16,6 +16,33 @@ file mkdir $reports
 check_setup -verbose > $reports/check_setup.txt
 if {[file size $reports/check_setup.txt] > 0} { error "constraint gaps, see $reports/check_setup.txt" }
 
+# Port registers at their pins
+# A west input's first register and a west output's last one stand in a strip along the west
+# edge, where the placer keeps them in their pins' lane bands. At 833 ps the store responses
+# had 153 ps inside the tile, and their registers sat 20 to 60 um in.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set west 0
+    foreach pattern $west_ports { if {[string match $pattern $name]} { set west 1 } }
+    if {!$west || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [$iterm getSigType] eq "SIGNAL" && \
+                [[$iterm getMTerm] getName] in {D Q QN}} {
+            lappend port_registers $inst
+        }
+    }
+}
+set port_strip [odb::dbRegion_create $block west_port_registers]
+odb::dbBox_create $port_strip [$core xMin] [$core yMin] \
+    [expr {[$core xMin] + round($port_strip_width * $dbu)}] [$core yMax]
+foreach inst [lsort -unique $port_registers] { $port_strip addInst $inst }
+puts "port registers in the west strip: [llength [lsort -unique $port_registers]]"
+
 # Placement
 # The target density sits just above the tile's utilisation, so that cells spread over the
 # whole core. At 0.64 the middle was packed and the corners left empty.

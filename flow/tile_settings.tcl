@@ -38,6 +38,9 @@ set lane_width 10
 set west_ports {fetch_* seg_* store_*}
 set band_gap 0.1
 
+# Width of the strip along the west edge that holds the west ports' own registers (um)
+set port_strip_width 6.0
+
 # Routing
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
