@@ -13,7 +13,7 @@ set signoff_hold_margin 6
 
 # Hold repair may use the kit's delay cells, which the flow otherwise keeps out with the other
 # small cells. One of them takes the place of two or three buffers on a short path.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 set global_route_adjustment 0.25
