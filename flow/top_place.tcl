@@ -29,6 +29,8 @@ foreach inst [$block getInsts] {
         dict lappend members tile_[expr {$bit / [dict get $per_core_width $field]}] $inst
     } elseif {[regexp {^u_axi_regs\.u_register_file\.(status|error_seen)\\\[(\d+)\\\]} $name -> field bit]} {
         dict lappend members status_[expr {$bit / [dict get $per_core_width $field]}] $inst
+    } elseif {[string match {u_axi_regs.u_register_file.u_held_counter.held$*} $name]} {
+        dict lappend members held $inst
     } elseif {[string match u_axi_regs.* $name]} {
         dict lappend members registers $inst
     }
@@ -87,6 +89,11 @@ for {set c 0} {$c < 8} {incr c} {
     guide tile_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 250.0)}] 1
     guide status_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 165.0)}] 1
 }
+
+# The held-cycle count's sample of the selected tile's status bit stands
+# midway down the column. At the north end, tile 7's status registers were
+# 615 um away and the path missed by 38 ps at 833 ps.
+guide held [expr {double([$die yMax]) / $dbu / 2}] 1
 
 # Placement
 # The placer's own buffering passes are not kept. At this top they left about 13,000 buffers,
