@@ -425,6 +425,35 @@ to the mean of all registers (Specification, section Clock distribution),
 which is why the two means differ. The crossing paths keep their setup and
 hold slack at every corner.
 
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.3 is a speed grade of the same design for cores that run at
+1.2 GHz, and it is not signed off yet (README, section Status). It keeps
+the function and the cycle behaviour at every port, the ports, the pin
+order, sides, layers and lane bands, the tile outline, the top die, the
+channels and the bump map, so a chip that places release 1.2 takes it
+without a floorplan change. For the chip it changes these:
+
+* ``clk`` runs at 1.2 GHz (833 ps at SS 0.63 V 100 C).
+* ``axi_clk`` stays ``clk`` divided by two, so it runs at 600 MHz. No
+  integer division of 1.2 GHz gives the 500 MHz of the requirements, and
+  the AXI4-Lite side of a chip that takes this grade runs 20% faster than
+  with release 1.2.
+* The window of a path between ``clk`` and ``axi_clk`` is one ``clk``
+  period less the 40 ps that the chip may put between the two clock
+  ports, 793 ps. The two trees share no path inside the block, so both
+  insertion delays are derated in full.
+* The reset pins' wire to the first synchroniser stage is bounded to one
+  ``clk`` period, 833 ps.
+* The port budgets stay in picoseconds (Specification, section Port
+  budgets), and so does the hold contract at the ports, a minimum delay of
+  0 ps on every port group.
+
+Every view is new at the sign-off of the grade. Its insertion delays,
+power at SS, TT and FF and the LEF compared with release 1.2's will be
+given here then.
+
 Release history
 ---------------
 

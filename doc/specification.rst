@@ -725,28 +725,40 @@ Port budgets
 The top's budgets are the specification's. They are measured from the mean
 clock arrival at the registers, at ``clk`` unless noted, and each
 interface's figure holds in both directions. Ports are driven by a
-BUFx4 and loaded with 4 fF.
+BUFx4 and loaded with 4 fF. The figures stay in picoseconds in the
+1.2 GHz grade, because the cores' side of each boundary does not shrink
+with the clock, so the block's own share of each cycle is 167 ps less than
+at 1.0 GHz (334 ps for AXI4-Lite).
 
-========================  ===========  ============
-top ports                 input delay  output delay
-========================  ===========  ============
-``fetch_*``               0.45 ns      0.45 ns
-``seg_*``                 0.50 ns      0.50 ns
-``store_rsp_*``           0.55 ns
-``store_req_*``                        0.40 ns
-``wm_*``                  0.40 ns
-``axi_*``, at axi_clk     1.0 ns       1.0 ns
+========================  ===========  ============  ==========================
+top ports                 input delay  output delay  inside at 833 ps, less 30
+========================  ===========  ============  ==========================
+``fetch_*``               0.45 ns      0.45 ns       353 ps
+``seg_*``                 0.50 ns      0.50 ns       303 ps
+``store_rsp_*``           0.55 ns                    253 ps
+``store_req_*``                        0.40 ns       403 ps
+``wm_*``                  0.40 ns                    403 ps
+``axi_*``, at axi_clk     1.0 ns       1.0 ns        636 ps
 every port, ``shift``     5.0 ns       5.0 ns
-========================  ===========  ============
+========================  ===========  ============  ==========================
 
 The tile's budgets follow from these. A west port passes the top's port
 buffer and the wire to the tile pin, which we allow 0.10 ns, so the tile
-gets the top's figure plus 0.10 ns. A spine link passes one spine register
-at the tile boundary. Its clock-to-output and the wire to the tile pin are
-allowed 0.25 ns in total for tile inputs, and a tile output has 0.30 ns to
-cross the wire to the boundary and meet the register's setup. Watermarks,
-configuration, status and the core reset run from or into top registers
-close by, with 0.30 ns.
+gets the top's figure plus 0.10 ns. At 833 ps with both clock trees in
+LVT, the top's part of the worst path of each west input group came to
+102 ps for ``fetch_*``, 77 ps for ``seg_ready`` and 85 ps for
+``store_rsp_*`` (the top's sign-off-style timing less the tile's own, run
+it2 of the record Speed grade closure), so the allowance stands. The
+scan ports of the tile in ``func`` take the top's figures for its test
+ports plus the same 0.10 ns. A spine link passes one spine register at the
+tile boundary. Its clock-to-output and the wire to the tile pin are
+allowed 0.25 ns for tile inputs, and a tile output has 0.30 ns to cross
+the wire to the boundary and meet the register's setup. The credit inputs
+have a budget of their own, 0.30 ns, because the top gates each credit
+with its link's reset copy after the spine register, and that arrives
+about 300 ps after the clock at the tile pin. Watermarks, configuration,
+status and the core reset run from or into top registers close by, with
+0.30 ns.
 
 ==============================  ===========  ============  ===========================
 tile ports                      input delay  output delay  from
@@ -758,9 +770,11 @@ tile ports                      input delay  output delay  from
 ``wm_*``                        0.30 ns                    watermark registers
 ``cfg_*``                       0.30 ns                    configuration registers
 ``rst_n``                       0.30 ns                    reset distribution copy
-spine links, inputs             0.25 ns                    spine register
+``xreq_*``, ``xrsp_*`` inputs   0.25 ns                    spine register
+``xcredit_*`` inputs            0.30 ns                    spine register, reset gate
 spine links, outputs                         0.30 ns       spine register
 ``status_*``                                 0.30 ns       status registers
+``scan_*``, ``func``            0.65 ns      0.60 ns       top 0.55 / 0.50 + 0.10
 ``scan_*``, ``shift``           5.0 ns       5.0 ns        top, shift
 ==============================  ===========  ============  ===========================
 
@@ -768,13 +782,20 @@ The spine links are the ``xreq_*``, ``xrsp_*`` and ``xcredit_*`` ports.
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% on-chip
 variation, at both levels.
 
+The top's configuration copies of each tile stand 250 um tileward of the
+midpoint between the register block and the tile, its status registers
+165 um tileward, and the held-cycle count's sample of the selected status
+bit midway down the column. At 833 ps the 0.30 ns on the tile's side holds
+far less wire than the whole cycle on the block's side, and these places
+left both sides passing in the run of the record Speed grade closure.
+
 Hold is checked with input and output delays of 0, except at the tile's
 east inputs. Every spine link input, ``wm_*``, ``cfg_*`` and ``rst_n`` of a
 tile is driven by a register of the top beside the tile, clocked from the
 same tap of the clock trunk as the tile (section Clock distribution). Such
 an input changes at the earliest one clock-to-output of that register after
-the edge. For an SDFHx1 at FF with a 5 ps clock slew into 1.44 fF (the tile
-pin and a few microns of wire) that is 36.9 ps, or 35.1 ps with the 5%
+the edge. For an RVT SDFHx1 at FF with a 5 ps clock slew into 1.44 fF (the
+tile pin and a few microns of wire) that is 36.9 ps, or 35.1 ps with the 5%
 early derate. The clock distribution keeps a tile's registers within 10 ps
 of the top's registers beside it, which leaves 25 ps. The tile is therefore
 built and signed off with a minimum input delay of 25 ps on these ports.
@@ -782,11 +803,27 @@ Without it the tile's hold repair put about 700 buffers on them. The top's
 flat hold timing with the eight tiles' netlists checks the figure at every
 position.
 
+The speed grade keeps this derivation only where the cells stay as they
+were. An LVT SDFHx1 takes 29.6 ps under the same conditions, or 28.1 ps
+derated, which leaves 18 ps past the 10 ps, so a spine register that
+synthesis builds in LVT gives its tile input 7 ps less than the tile
+assumes. The top's own hold repair then meets the tile's hold arcs at that
+pin, and the top's sign-off and flat hold at FF judge the result. In the
+1.2 GHz grade the tiles' registers lag the top's by at most 7.7 ps at FF
+(the top's tree report), within the 10 ps.
+
 The west inputs pass only the top's port buffer after the top's own
-minimum of 0. A BUFx2 takes 12.2 ps at FF with the early derate, which
-leaves 2 ps past the same 10 ps, so the west inputs keep a minimum of 0 at
-the tile too. The top's own ports keep 0, since the cores give no hold
-contract beyond it (Integration notes, section Port timing).
+minimum of 0. An RVT BUFx2 takes 12.2 ps at FF with the early derate, and
+an LVT one, which repair may put in its place, about 2 ps less, which
+leaves little or nothing past the same lag, so the west inputs keep a
+minimum of 0 at the tile too. The top's own ports keep 0, since the cores
+give no hold contract beyond it (Integration notes, section Port timing).
+A west input therefore carries the hold delay that on-chip variation over
+the whole tree asks for, about 40 ps at FF, at the tile and at the top,
+and that delay takes about twice as long at SS. It is the largest part of
+the shortfall that the west inputs still show (record Speed grade
+closure), and the tile's hold repair uses LVT delay cells, which take 1.8
+to 1.9 times their FF delay at SS against 2.0 to 2.1 in RVT.
 
 Peak workload
 -------------
