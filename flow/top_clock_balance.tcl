@@ -1,6 +1,6 @@
 # Latency matching of axi_clk to clk, and the tiles' alignment with the top's registers
 
-set chain_cell BUFx4_ASAP7_75t_R
+set chain_cell BUFx4_ASAP7_75t_L
 
 proc clock_pin {pin} {
     get_pins [get_full_name [$pin instance]]/CLK

@@ -244,7 +244,7 @@ proc delay_pin {name pin gap_script {cell ""}} {
 # gate, is delayed until it meets the tile's registers. The groups come out
 # of the tree builder 30 to 130 ps early at SS. Delay buffers of the smallest
 # drive leave at most half of their 15 ps step.
-set region_delay_cell BUFx2_ASAP7_75t_R
+set region_delay_cell BUFx2_ASAP7_75t_L
 
 proc balance_regions {corner} {
     set added 0
