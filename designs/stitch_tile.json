@@ -19,7 +19,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
+      "period_ns": 0.832,
       "target_ns": 0.833
     }
   ],

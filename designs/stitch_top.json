@@ -30,12 +30,12 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
+      "period_ns": 0.832,
       "target_ns": 0.833
     },
     {
       "port": "axi_clk",
-      "period_ns": 1.666,
+      "period_ns": 1.664,
       "target_ns": 1.666
     }
   ],

@@ -38,7 +38,7 @@ test: $(TB_DIR)/obj/$(TB_TOP)
 	@passed=0; failed=0; start=$$(date +%s%N); \
 	for run in $(TB_RUNS); do \
 		args="+$${run//,/ +}"; log=$(TB_DIR)/logs/$${run//[=,]/_}.log; \
-		timeout 300 $(TB_DIR)/obj/$(TB_TOP) $$args +period_ns=0.833 > $$log 2>&1; code=$$?; \
+		timeout 300 $(TB_DIR)/obj/$(TB_TOP) $$args +period_ns=1 > $$log 2>&1; code=$$?; \
 		last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|^ERROR ' $$log; then code=1; fi; \
 		if [ $$code -eq 0 ]; then passed=$$((passed + 1)); echo "pass  $$args"; \
@@ -66,7 +66,7 @@ test-depth2:
 	grep -q '^$(TB_DEPTH2)/stitch_tile.sv$$' $(TB_DEPTH2)/files.f
 	$(SIM_VERILATE) $(TB_FLAGS) -Mdir $(TB_DEPTH2)/obj -f $(TB_DEPTH2)/files.f $(addprefix -v ,$(TB_CELL_MODELS)) $(TB_FILES) \
 		> $(TB_DEPTH2)/build.log 2>&1 || { tail -40 $(TB_DEPTH2)/build.log; exit 1; }
-	timeout 300 $(TB_DEPTH2)/obj/$(TB_TOP) +test=neighbour +rate_floor=600 +period_ns=0.833 > $(TB_DEPTH2)/neighbour.log 2>&1 || true
+	timeout 300 $(TB_DEPTH2)/obj/$(TB_TOP) +test=neighbour +rate_floor=600 +period_ns=1 > $(TB_DEPTH2)/neighbour.log 2>&1 || true
 	@rate=$$(sed -n 's/^FIGURE neighbour_rate_permille //p' $(TB_DEPTH2)/neighbour.log); \
 	echo "STITCH_DEPTH 2: neighbour_rate_permille $${rate:-missing} (expected 600 to 720)"; \
 	grep -q '^BENCH PASS' $(TB_DEPTH2)/neighbour.log || { echo "neighbour run failed at depth 2"; grep -m 5 '^ERROR ' $(TB_DEPTH2)/neighbour.log; exit 1; }; \

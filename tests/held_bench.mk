@@ -19,7 +19,7 @@ $(HELD_TB_DIR)/sat/$(HELD_SAT_TOP): $(HELD_SAT_FILES)
 
 held-test-saturation: $(HELD_TB_DIR)/sat/$(HELD_SAT_TOP)
 	@mkdir -p $(HELD_TB_DIR)/logs
-	@log=$(HELD_TB_DIR)/logs/saturation.log; timeout 60 $< +period_ns=0.833 > $$log 2>&1; code=$$?; \
+	@log=$(HELD_TB_DIR)/logs/saturation.log; timeout 60 $< +period_ns=0.832 > $$log 2>&1; code=$$?; \
 	last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
 	if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|^ERROR ' $$log; then \
 		echo "FAIL  held_counter saturation  ($$log)"; grep -m 5 '^ERROR \|%Error' $$log; exit 1; fi; \
@@ -31,7 +31,7 @@ held-test: $(TB_DIR)/obj/$(TB_TOP)
 	@passed=0; failed=0; \
 	for run in $(HELD_TB_RUNS); do \
 		args="+$${run//,/ +}"; log=$(HELD_TB_DIR)/logs/$${run//[=,]/_}.log; \
-		timeout 300 $(TB_DIR)/obj/$(TB_TOP) $$args +period_ns=0.833 > $$log 2>&1; code=$$?; \
+		timeout 300 $(TB_DIR)/obj/$(TB_TOP) $$args +period_ns=0.832 > $$log 2>&1; code=$$?; \
 		last=$$(grep -v '^- \|^$$' $$log | tail -n 1); \
 		if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error\|^ERROR ' $$log; then code=1; fi; \
 		if [ $$code -eq 0 ]; then passed=$$((passed + 1)); echo "pass  $$args"; \
