@@ -26,12 +26,15 @@ module neighbour_requester
 
   logic [1:0] credits_n;
   logic [1:0] credits_s;
+  logic       in_hand_n;
+  logic       in_hand_s;
   logic [5:0] outstanding;
   logic [5:0] outstanding_up;
   logic [5:0] outstanding_down;
   logic       idle;
   logic       direction_ok;
-  logic       credit_ok;
+  logic       want_n;
+  logic       want_s;
   logic       send;
   logic       send_n;
   logic       send_s;
@@ -40,30 +43,51 @@ module neighbour_requester
   // neighbours hold credits for the same buffer entries.
   assign idle         = (outstanding == 6'd0) && buffer_empty;
   assign direction_ok = (read.south == dir_south) || idle;
-  assign credit_ok    = read.south ? ((credits_s != 2'd0) || xcredit_req_s_in) : ((credits_n != 2'd0) || xcredit_req_n_in);
-  assign send         = read_valid && direction_ok && credit_ok;
-  assign send_n       = send && !read.south;
-  assign send_s       = send && read.south;
-  assign read_pop     = send;
+  assign want_n       = read_valid && direction_ok && !read.south;
+  assign want_s       = read_valid && direction_ok && read.south;
+
+  // The credit pins arrive late, so each one only completes a send that waits for it, and
+  // every register below takes one of two values worked out from registered state.
+  assign send_n   = (want_n && in_hand_n) || (want_n && xcredit_req_n_in);
+  assign send_s   = (want_s && in_hand_s) || (want_s && xcredit_req_s_in);
+  assign send     = send_n || send_s;
+  assign read_pop = send;
+
+  // credit counts, with and without a credit arriving
+  logic [1:0] kept_n;
+  logic [1:0] kept_s;
+  logic [1:0] returned_n;
+  logic [1:0] returned_s;
+
+  assign kept_n     = credits_n - 2'(want_n && in_hand_n);
+  assign kept_s     = credits_s - 2'(want_s && in_hand_s);
+  assign returned_n = credits_n - 2'(want_n) + 2'd1;
+  assign returned_s = credits_s - 2'(want_s) + 2'd1;
+
+  // reads in flight, with and without a send
+  logic [5:0] outstanding_sent;
+  logic [5:0] outstanding_kept;
 
   assign outstanding_up   = outstanding + 6'd1;
   assign outstanding_down = outstanding - 6'd1;
+  assign outstanding_sent = xrsp_in_valid ? outstanding : outstanding_up;
+  assign outstanding_kept = xrsp_in_valid ? outstanding_down : outstanding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_n      <= FULL_CREDITS;
       credits_s      <= FULL_CREDITS;
+      in_hand_n      <= 1'b1;
+      in_hand_s      <= 1'b1;
       outstanding    <= 6'd0;
       dir_south      <= 1'b0;
       xreq_out_valid <= 1'b0;
     end else begin
-      credits_n <= credits_n - 2'(send_n) + 2'(xcredit_req_n_in);
-      credits_s <= credits_s - 2'(send_s) + 2'(xcredit_req_s_in);
-      if (send && !xrsp_in_valid) begin
-        outstanding <= outstanding_up;
-      end else if (!send && xrsp_in_valid) begin
-        outstanding <= outstanding_down;
-      end
+      credits_n      <= xcredit_req_n_in ? returned_n : kept_n;
+      credits_s      <= xcredit_req_s_in ? returned_s : kept_s;
+      in_hand_n      <= xcredit_req_n_in ? (returned_n != 2'd0) : (kept_n != 2'd0);
+      in_hand_s      <= xcredit_req_s_in ? (returned_s != 2'd0) : (kept_s != 2'd0);
+      outstanding    <= send ? outstanding_sent : outstanding_kept;
       xreq_out_valid <= send;
       if (send) begin
         dir_south <= read.south;

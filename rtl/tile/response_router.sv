@@ -170,25 +170,50 @@ module response_router
   assign out_n = nq_n_empty ? in_data : nq_n_head;
   assign out_s = nq_s_empty ? in_data : nq_s_head;
 
-  // response output register: a credit arriving this cycle may load it
-  assign ready_n = (!nq_n_empty || word_n) && ((rsp_credits_n != 3'd0) || xcredit_rsp_n_in);
-  assign ready_s = (!nq_s_empty || word_s) && ((rsp_credits_s != 3'd0) || xcredit_rsp_s_in);
-  assign load_s  = ready_s && (!ready_n || !last_south);
-  assign load_n  = ready_n && !load_s;
+  // response output register
+  // A credit arriving this cycle may load it. Whether a credit is in hand is registered, so
+  // a credit pin passes one gate into the ready of its neighbour, and every register that
+  // counts takes one of two values worked out from registered state.
+  logic has_n;
+  logic has_s;
+  logic rsp_in_hand_n;
+  logic rsp_in_hand_s;
+
+  assign has_n   = !nq_n_empty || word_n;
+  assign has_s   = !nq_s_empty || word_s;
+  assign ready_n = has_n && (rsp_in_hand_n || xcredit_rsp_n_in);
+  assign ready_s = has_s && (rsp_in_hand_s || xcredit_rsp_s_in);
+  assign load_s  = ready_s && !(ready_n && last_south);
+  assign load_n  = ready_n && !(ready_s && !last_south);
   assign free_n  = load_n;
   assign free_s  = load_s;
+
+  // credit counts, for a word that leaves and for none
+  logic [2:0] spent_n;
+  logic [2:0] spent_s;
+  logic [2:0] unspent_n;
+  logic [2:0] unspent_s;
+
+  assign spent_n   = xcredit_rsp_n_in ? rsp_credits_n : rsp_credits_n - 3'd1;
+  assign spent_s   = xcredit_rsp_s_in ? rsp_credits_s : rsp_credits_s - 3'd1;
+  assign unspent_n = xcredit_rsp_n_in ? rsp_credits_n + 3'd1 : rsp_credits_n;
+  assign unspent_s = xcredit_rsp_s_in ? rsp_credits_s + 3'd1 : rsp_credits_s;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_credits_n  <= 3'(STITCH_DEPTH);
       rsp_credits_s  <= 3'(STITCH_DEPTH);
+      rsp_in_hand_n  <= 1'b1;
+      rsp_in_hand_s  <= 1'b1;
       last_south     <= 1'b0;
       xrsp_out_valid <= 1'b0;
     end else begin
-      rsp_credits_n  <= rsp_credits_n - 3'(load_n) + 3'(xcredit_rsp_n_in);
-      rsp_credits_s  <= rsp_credits_s - 3'(load_s) + 3'(xcredit_rsp_s_in);
-      xrsp_out_valid <= load_n || load_s;
-      if (load_n || load_s) begin
+      rsp_credits_n  <= load_n ? spent_n : unspent_n;
+      rsp_credits_s  <= load_s ? spent_s : unspent_s;
+      rsp_in_hand_n  <= load_n ? (spent_n != 3'd0) : (unspent_n != 3'd0);
+      rsp_in_hand_s  <= load_s ? (spent_s != 3'd0) : (unspent_s != 3'd0);
+      xrsp_out_valid <= ready_n || ready_s;
+      if (ready_n || ready_s) begin
         last_south <= load_s;
       end
     end
@@ -249,7 +274,7 @@ module response_router
     .write       (order_push_late),
     .push        (order_push_late),
     .push_data   ({order_aligned_late, order_has_nb_late}),
-    .pop         (take && rot_tag.last),
+    .pop         (order_pop),
     .empty       (order_empty),
     .full        (),
     .almost_full (order_full),
@@ -292,7 +317,6 @@ module response_router
   // stitch buffer, written on every arrival for the same reason
   logic         sb_empty;
   logic [319:0] sb_head;
-  logic         nb_ready;
 
   stream_fifo #(
     .WIDTH (320),
@@ -303,9 +327,9 @@ module response_router
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (xrsp_in_valid),
-    .push        (xrsp_in_valid && !(take_nb && sb_empty)),
+    .push        (xrsp_in_valid && !take_direct),
     .push_data   (xrsp_in_data),
-    .pop         (take_nb && !sb_empty),
+    .pop         (take_buffered),
     .empty       (sb_empty),
     .full        (),
     .almost_full (),
@@ -315,17 +339,39 @@ module response_router
   assign buffer_empty = sb_empty;
 
   // rotator feed
-  assign nb_ready  = !sb_empty || xrsp_in_valid;
-  assign rot_valid = !order_empty && (source_nb ? nb_ready : !lq_empty);
-  assign take      = rot_valid && rot_accept;
-  assign take_nb   = take && source_nb;
-  assign lq_pop    = take && !source_nb;
+  // xrsp_in_valid is a spine input behind the top's link reset gating, so it enters each
+  // term that needs it through one gate, and the local pop and the credit outputs keep to
+  // registered state and that gate.
+  logic feed_local;
+  logic feed_nb;
+  logic accept_local;
+  logic accept_nb;
+  logic take_buffered;
+  logic take_direct;
+  logic take_local_last;
+  logic order_pop;
+
+  assign feed_local   = !order_empty && !source_nb && !lq_empty;
+  assign feed_nb      = !order_empty && source_nb;
+  assign accept_local = feed_local && rot_accept;
+  assign accept_nb    = feed_nb && rot_accept;
+
+  assign rot_valid = feed_local || (feed_nb && !sb_empty) || (feed_nb && xrsp_in_valid);
+  assign lq_pop    = accept_local;
+  assign take_nb   = (accept_nb && !sb_empty) || (accept_nb && xrsp_in_valid);
+  assign take      = lq_pop || take_nb;
   assign rot_data  = source_nb ? (sb_empty ? xrsp_in_data : sb_head) : lq_data;
   assign rot_tag   = source_nb ? tag_head : lq_tag;
 
+  assign take_buffered   = accept_nb && !sb_empty;
+  assign take_direct     = accept_nb && sb_empty;
+  assign take_local_last = accept_local && lq_tag.last;
+  assign order_pop       = take_local_last || (take_buffered && tag_head.last)
+                           || (take_direct && tag_head.last && xrsp_in_valid);
+
   assign free_local = lq_pop;
-  assign credit_n   = take_nb && !dir_south;
-  assign credit_s   = take_nb && dir_south;
+  assign credit_n   = (take_buffered && !dir_south) || (take_direct && !dir_south && xrsp_in_valid);
+  assign credit_s   = (take_buffered && dir_south) || (take_direct && dir_south && xrsp_in_valid);
 
   assign busy = !order_empty || !tag_empty;
 

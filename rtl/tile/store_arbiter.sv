@@ -83,17 +83,25 @@ module store_arbiter
   logic [LW-1:0] reserved_l;
   logic [NW-1:0] reserved_n;
   logic [NW-1:0] reserved_s;
-  logic [LW-1:0] reserved_l_next;
-  logic [NW-1:0] reserved_n_next;
-  logic [NW-1:0] reserved_s_next;
+  logic [LW-1:0] taken_l;
+  logic [NW-1:0] taken_n;
+  logic [NW-1:0] taken_s;
+  logic [LW-1:0] given_l;
+  logic [NW-1:0] given_n;
+  logic [NW-1:0] given_s;
   logic          room_l;
   logic          room_n;
   logic          room_s;
 
-  // the room flags are registered to keep the grant, and the request credits behind it, shallow
-  assign reserved_l_next = reserved_l + LW'(grant_l) - LW'(free_local);
-  assign reserved_n_next = reserved_n + NW'(grant_n) - NW'(free_n);
-  assign reserved_s_next = reserved_s + NW'(grant_s) - NW'(free_s);
+  // The room flags are registered to keep the grant, and the request credits behind it,
+  // shallow. A neighbour's place is given back by the response credit pins late in the
+  // cycle, so every free only selects between the counts with and without it.
+  assign taken_l = reserved_l + LW'(grant_l);
+  assign taken_n = reserved_n + NW'(grant_n);
+  assign taken_s = reserved_s + NW'(grant_s);
+  assign given_l = taken_l - LW'(1);
+  assign given_n = taken_n - NW'(1);
+  assign given_s = taken_s - NW'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,12 +112,12 @@ module store_arbiter
       room_n     <= 1'b1;
       room_s     <= 1'b1;
     end else begin
-      reserved_l <= reserved_l_next;
-      reserved_n <= reserved_n_next;
-      reserved_s <= reserved_s_next;
-      room_l     <= (reserved_l_next != LW'(LOCAL_PLACES));
-      room_n     <= (reserved_n_next != NW'(NEIGHBOUR_PLACES));
-      room_s     <= (reserved_s_next != NW'(NEIGHBOUR_PLACES));
+      reserved_l <= free_local ? given_l : taken_l;
+      reserved_n <= free_n ? given_n : taken_n;
+      reserved_s <= free_s ? given_s : taken_s;
+      room_l     <= free_local ? (given_l != LW'(LOCAL_PLACES)) : (taken_l != LW'(LOCAL_PLACES));
+      room_n     <= free_n ? (given_n != NW'(NEIGHBOUR_PLACES)) : (taken_n != NW'(NEIGHBOUR_PLACES));
+      room_s     <= free_s ? (given_s != NW'(NEIGHBOUR_PLACES)) : (taken_s != NW'(NEIGHBOUR_PLACES));
     end
   end
 
