@@ -29,15 +29,18 @@ module neighbour_requester
   logic       in_hand_n;
   logic       in_hand_s;
   logic [5:0] outstanding;
-  logic [5:0] outstanding_up;
-  logic [5:0] outstanding_down;
   logic       idle;
   logic       direction_ok;
-  logic       want_n;
-  logic       want_s;
-  logic       send;
   logic       send_n;
   logic       send_s;
+
+  // Nets marked keep stay in the netlist as written, so synthesis cannot pull a credit pin
+  // back into the logic that works out these values from registered state.
+  (* keep *) logic       want_n;
+  (* keep *) logic       want_s;
+  (* keep *) logic       send;
+  (* keep *) logic [5:0] outstanding_up;
+  (* keep *) logic [5:0] outstanding_down;
 
   // A switch of neighbour also waits for the stitch buffer to drain, because both
   // neighbours hold credits for the same buffer entries.
@@ -46,32 +49,32 @@ module neighbour_requester
   assign want_n       = read_valid && direction_ok && !read.south;
   assign want_s       = read_valid && direction_ok && read.south;
 
-  // The credit pins arrive late, so each one only completes a send that waits for it, and
-  // every register below takes one of two values worked out from registered state.
+  // A credit pin only completes a send that waits for it, and every register below takes
+  // one of two values worked out from registered state.
   assign send_n   = (want_n && in_hand_n) || (want_n && xcredit_req_n_in);
   assign send_s   = (want_s && in_hand_s) || (want_s && xcredit_req_s_in);
   assign send     = send_n || send_s;
   assign read_pop = send;
 
   // credit counts, with and without a credit arriving
-  logic [1:0] kept_n;
-  logic [1:0] kept_s;
+  logic [1:0] left_n;
+  logic [1:0] left_s;
   logic [1:0] returned_n;
   logic [1:0] returned_s;
 
-  assign kept_n     = credits_n - 2'(want_n && in_hand_n);
-  assign kept_s     = credits_s - 2'(want_s && in_hand_s);
+  assign left_n     = credits_n - 2'(want_n && in_hand_n);
+  assign left_s     = credits_s - 2'(want_s && in_hand_s);
   assign returned_n = credits_n - 2'(want_n) + 2'd1;
   assign returned_s = credits_s - 2'(want_s) + 2'd1;
 
   // reads in flight, with and without a send
   logic [5:0] outstanding_sent;
-  logic [5:0] outstanding_kept;
+  logic [5:0] outstanding_unsent;
 
-  assign outstanding_up   = outstanding + 6'd1;
-  assign outstanding_down = outstanding - 6'd1;
-  assign outstanding_sent = xrsp_in_valid ? outstanding : outstanding_up;
-  assign outstanding_kept = xrsp_in_valid ? outstanding_down : outstanding;
+  assign outstanding_up     = outstanding + 6'd1;
+  assign outstanding_down   = outstanding - 6'd1;
+  assign outstanding_sent   = xrsp_in_valid ? outstanding : outstanding_up;
+  assign outstanding_unsent = xrsp_in_valid ? outstanding_down : outstanding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,11 +86,11 @@ module neighbour_requester
       dir_south      <= 1'b0;
       xreq_out_valid <= 1'b0;
     end else begin
-      credits_n      <= xcredit_req_n_in ? returned_n : kept_n;
-      credits_s      <= xcredit_req_s_in ? returned_s : kept_s;
-      in_hand_n      <= xcredit_req_n_in ? (returned_n != 2'd0) : (kept_n != 2'd0);
-      in_hand_s      <= xcredit_req_s_in ? (returned_s != 2'd0) : (kept_s != 2'd0);
-      outstanding    <= send ? outstanding_sent : outstanding_kept;
+      credits_n      <= xcredit_req_n_in ? returned_n : left_n;
+      credits_s      <= xcredit_req_s_in ? returned_s : left_s;
+      in_hand_n      <= xcredit_req_n_in ? (returned_n != 2'd0) : (left_n != 2'd0);
+      in_hand_s      <= xcredit_req_s_in ? (returned_s != 2'd0) : (left_s != 2'd0);
+      outstanding    <= send ? outstanding_sent : outstanding_unsent;
       xreq_out_valid <= send;
       if (send) begin
         dir_south <= read.south;

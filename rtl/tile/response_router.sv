@@ -110,26 +110,34 @@ module response_router
   );
 
   // neighbour return queues
-  // A word is written into its queue on arrival, also when it goes straight on to the
-  // output register, so that the clock gates of the queue do not wait for the credit pins.
+  // A word is written and pushed into its queue on arrival, also when it goes straight on to
+  // the output register, and then popped in the same cycle. The clock gates and the push do
+  // not wait for the credit pins, and the pop is the load alone.
   logic         nq_n_empty;
   logic         nq_s_empty;
   logic [319:0] nq_n_head;
   logic [319:0] nq_s_head;
   logic         word_n;
   logic         word_s;
-  logic         ready_n;
-  logic         ready_s;
-  logic         load_n;
-  logic         load_s;
   logic         last_south;
   logic [2:0]   rsp_credits_n;
   logic [2:0]   rsp_credits_s;
-  logic [319:0] out_n;
-  logic [319:0] out_s;
+  logic         rsp_in_hand_n;
+  logic         rsp_in_hand_s;
 
   assign word_n = in_valid && !in_local && !in_south;
   assign word_s = in_valid && !in_local && in_south;
+
+  // Nets marked keep stay in the netlist as written, so synthesis cannot pull a credit pin
+  // back into the logic that works out these values from registered state.
+  (* keep *) logic         has_n;
+  (* keep *) logic         has_s;
+  (* keep *) logic         ready_n;
+  (* keep *) logic         ready_s;
+  (* keep *) logic         load_n;
+  (* keep *) logic         load_s;
+  (* keep *) logic [319:0] out_n;
+  (* keep *) logic [319:0] out_s;
 
   stream_fifo #(
     .WIDTH (320),
@@ -140,9 +148,9 @@ module response_router
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (word_n),
-    .push        (word_n && !(nq_n_empty && load_n)),
+    .push        (word_n),
     .push_data   (in_data),
-    .pop         (!nq_n_empty && load_n),
+    .pop         (load_n),
     .empty       (nq_n_empty),
     .full        (),
     .almost_full (),
@@ -158,9 +166,9 @@ module response_router
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write       (word_s),
-    .push        (word_s && !(nq_s_empty && load_s)),
+    .push        (word_s),
     .push_data   (in_data),
-    .pop         (!nq_s_empty && load_s),
+    .pop         (load_s),
     .empty       (nq_s_empty),
     .full        (),
     .almost_full (),
@@ -172,13 +180,7 @@ module response_router
 
   // response output register
   // A credit arriving this cycle may load it. Whether a credit is in hand is registered, so
-  // a credit pin passes one gate into the ready of its neighbour, and every register that
-  // counts takes one of two values worked out from registered state.
-  logic has_n;
-  logic has_s;
-  logic rsp_in_hand_n;
-  logic rsp_in_hand_s;
-
+  // a credit pin passes one gate into the ready of its neighbour and one more into the load.
   assign has_n   = !nq_n_empty || word_n;
   assign has_s   = !nq_s_empty || word_s;
   assign ready_n = has_n && (rsp_in_hand_n || xcredit_rsp_n_in);
@@ -188,16 +190,32 @@ module response_router
   assign free_n  = load_n;
   assign free_s  = load_s;
 
-  // credit counts, for a word that leaves and for none
-  logic [2:0] spent_n;
-  logic [2:0] spent_s;
-  logic [2:0] unspent_n;
-  logic [2:0] unspent_s;
+  // credit counts and credit-in-hand flags, for a load and for none
+  (* keep *) logic [2:0] credits_down_n;
+  (* keep *) logic [2:0] credits_down_s;
+  (* keep *) logic [2:0] credits_up_n;
+  (* keep *) logic [2:0] credits_up_s;
+  (* keep *) logic [2:0] spent_n;
+  (* keep *) logic [2:0] spent_s;
+  (* keep *) logic [2:0] unspent_n;
+  (* keep *) logic [2:0] unspent_s;
+  (* keep *) logic       hand_spent_n;
+  (* keep *) logic       hand_spent_s;
+  (* keep *) logic       hand_unspent_n;
+  (* keep *) logic       hand_unspent_s;
 
-  assign spent_n   = xcredit_rsp_n_in ? rsp_credits_n : rsp_credits_n - 3'd1;
-  assign spent_s   = xcredit_rsp_s_in ? rsp_credits_s : rsp_credits_s - 3'd1;
-  assign unspent_n = xcredit_rsp_n_in ? rsp_credits_n + 3'd1 : rsp_credits_n;
-  assign unspent_s = xcredit_rsp_s_in ? rsp_credits_s + 3'd1 : rsp_credits_s;
+  assign credits_down_n = rsp_credits_n - 3'd1;
+  assign credits_down_s = rsp_credits_s - 3'd1;
+  assign credits_up_n   = rsp_credits_n + 3'd1;
+  assign credits_up_s   = rsp_credits_s + 3'd1;
+  assign spent_n        = xcredit_rsp_n_in ? rsp_credits_n : credits_down_n;
+  assign spent_s        = xcredit_rsp_s_in ? rsp_credits_s : credits_down_s;
+  assign unspent_n      = xcredit_rsp_n_in ? credits_up_n : rsp_credits_n;
+  assign unspent_s      = xcredit_rsp_s_in ? credits_up_s : rsp_credits_s;
+  assign hand_spent_n   = xcredit_rsp_n_in ? rsp_in_hand_n : (credits_down_n != 3'd0);
+  assign hand_spent_s   = xcredit_rsp_s_in ? rsp_in_hand_s : (credits_down_s != 3'd0);
+  assign hand_unspent_n = xcredit_rsp_n_in ? (credits_up_n != 3'd0) : rsp_in_hand_n;
+  assign hand_unspent_s = xcredit_rsp_s_in ? (credits_up_s != 3'd0) : rsp_in_hand_s;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,8 +228,8 @@ module response_router
     end else begin
       rsp_credits_n  <= load_n ? spent_n : unspent_n;
       rsp_credits_s  <= load_s ? spent_s : unspent_s;
-      rsp_in_hand_n  <= load_n ? (spent_n != 3'd0) : (unspent_n != 3'd0);
-      rsp_in_hand_s  <= load_s ? (spent_s != 3'd0) : (unspent_s != 3'd0);
+      rsp_in_hand_n  <= load_n ? hand_spent_n : hand_unspent_n;
+      rsp_in_hand_s  <= load_s ? hand_spent_s : hand_unspent_s;
       xrsp_out_valid <= ready_n || ready_s;
       if (ready_n || ready_s) begin
         last_south <= load_s;
@@ -226,14 +244,26 @@ module response_router
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (!nq_n_empty || word_n || !nq_s_empty || word_s),
+    .enable      (has_n || has_s),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  // The data only matter when a word leaves, so their select follows at most one credit pin,
+  // that of the neighbour whose turn it is when it has no credit in hand.
+  (* keep *) logic pick_s;
+  (* keep *) logic follow_s;
+  (* keep *) logic follow_n;
+  logic            data_south;
+
+  assign pick_s     = last_south ? !has_n : (has_s && rsp_in_hand_s);
+  assign follow_s   = !last_south && has_s && !rsp_in_hand_s;
+  assign follow_n   = last_south && has_n && !rsp_in_hand_n;
+  assign data_south = pick_s || (follow_s && xcredit_rsp_s_in) || (follow_n && !xcredit_rsp_n_in);
+
   always_ff @(posedge out_clk) begin
     xrsp_out_south <= load_s;
-    xrsp_out_data  <= load_s ? out_s : out_n;
+    xrsp_out_data  <= data_south ? out_s : out_n;
   end
 
   // block order records
@@ -243,6 +273,9 @@ module response_router
   logic source_nb;
   logic take;
   logic take_nb;
+  logic order_pop;
+  (* keep *) logic take_buffered;
+  (* keep *) logic take_direct;
 
   // A record is pushed one cycle after its block enters the cut stage, so the cut stage
   // stops at almost full to leave room for the record still on its way.
@@ -339,39 +372,44 @@ module response_router
   assign buffer_empty = sb_empty;
 
   // rotator feed
-  // xrsp_in_valid is a spine input behind the top's link reset gating, so it enters each
-  // term that needs it through one gate, and the local pop and the credit outputs keep to
-  // registered state and that gate.
-  logic feed_local;
-  logic feed_nb;
-  logic accept_local;
-  logic accept_nb;
-  logic take_buffered;
-  logic take_direct;
-  logic take_local_last;
-  logic order_pop;
+  // xrsp_in_valid is a spine input behind the top's link reset gating. Every term that needs
+  // it joins a kept term known from registered state, with xrsp_in_valid at the last gate, and
+  // the local pop does not see it.
+  logic            feed_local;
+  logic            feed_nb;
+  (* keep *) logic offer_known;
+  (* keep *) logic order_pop_known;
+  (* keep *) logic order_pop_direct;
+  (* keep *) logic credit_n_buffered;
+  (* keep *) logic credit_n_direct;
+  (* keep *) logic credit_s_buffered;
+  (* keep *) logic credit_s_direct;
 
-  assign feed_local   = !order_empty && !source_nb && !lq_empty;
-  assign feed_nb      = !order_empty && source_nb;
-  assign accept_local = feed_local && rot_accept;
-  assign accept_nb    = feed_nb && rot_accept;
+  assign feed_local    = !order_empty && !source_nb && !lq_empty;
+  assign feed_nb       = !order_empty && source_nb;
+  assign offer_known   = feed_local || (feed_nb && !sb_empty);
+  assign take_buffered = feed_nb && rot_accept && !sb_empty;
+  assign take_direct   = feed_nb && rot_accept && sb_empty;
 
-  assign rot_valid = feed_local || (feed_nb && !sb_empty) || (feed_nb && xrsp_in_valid);
-  assign lq_pop    = accept_local;
-  assign take_nb   = (accept_nb && !sb_empty) || (accept_nb && xrsp_in_valid);
+  assign rot_valid = offer_known || (feed_nb && xrsp_in_valid);
+  assign lq_pop    = feed_local && rot_accept;
+  assign take_nb   = take_buffered || (take_direct && xrsp_in_valid);
   assign take      = lq_pop || take_nb;
   assign rot_data  = source_nb ? (sb_empty ? xrsp_in_data : sb_head) : lq_data;
   assign rot_tag   = source_nb ? tag_head : lq_tag;
 
-  assign take_buffered   = accept_nb && !sb_empty;
-  assign take_direct     = accept_nb && sb_empty;
-  assign take_local_last = accept_local && lq_tag.last;
-  assign order_pop       = take_local_last || (take_buffered && tag_head.last)
-                           || (take_direct && tag_head.last && xrsp_in_valid);
+  assign order_pop_known  = (lq_pop && lq_tag.last) || (take_buffered && tag_head.last);
+  assign order_pop_direct = take_direct && tag_head.last;
+  assign order_pop        = order_pop_known || (order_pop_direct && xrsp_in_valid);
+
+  assign credit_n_buffered = take_buffered && !dir_south;
+  assign credit_n_direct   = take_direct && !dir_south;
+  assign credit_s_buffered = take_buffered && dir_south;
+  assign credit_s_direct   = take_direct && dir_south;
+  assign credit_n          = credit_n_buffered || (credit_n_direct && xrsp_in_valid);
+  assign credit_s          = credit_s_buffered || (credit_s_direct && xrsp_in_valid);
 
   assign free_local = lq_pop;
-  assign credit_n   = (take_buffered && !dir_south) || (take_direct && !dir_south && xrsp_in_valid);
-  assign credit_s   = (take_buffered && dir_south) || (take_direct && dir_south && xrsp_in_valid);
 
   assign busy = !order_empty || !tag_empty;
 

@@ -83,25 +83,40 @@ module store_arbiter
   logic [LW-1:0] reserved_l;
   logic [NW-1:0] reserved_n;
   logic [NW-1:0] reserved_s;
-  logic [LW-1:0] taken_l;
-  logic [NW-1:0] taken_n;
-  logic [NW-1:0] taken_s;
-  logic [LW-1:0] given_l;
-  logic [NW-1:0] given_n;
-  logic [NW-1:0] given_s;
   logic          room_l;
   logic          room_n;
   logic          room_s;
 
   // The room flags are registered to keep the grant, and the request credits behind it,
   // shallow. A neighbour's place is given back by the response credit pins late in the
-  // cycle, so every free only selects between the counts with and without it.
-  assign taken_l = reserved_l + LW'(grant_l);
-  assign taken_n = reserved_n + NW'(grant_n);
-  assign taken_s = reserved_s + NW'(grant_s);
-  assign given_l = taken_l - LW'(1);
-  assign given_n = taken_n - NW'(1);
-  assign given_s = taken_s - NW'(1);
+  // cycle, so every free only selects between the counts and flags with and without it.
+  // The nets marked keep stay in the netlist as written, which leaves the free at the last
+  // gate.
+  (* keep *) logic [LW-1:0] taken_l;
+  (* keep *) logic [NW-1:0] taken_n;
+  (* keep *) logic [NW-1:0] taken_s;
+  (* keep *) logic [LW-1:0] given_l;
+  (* keep *) logic [NW-1:0] given_n;
+  (* keep *) logic [NW-1:0] given_s;
+  (* keep *) logic          room_taken_l;
+  (* keep *) logic          room_taken_n;
+  (* keep *) logic          room_taken_s;
+  (* keep *) logic          room_given_l;
+  (* keep *) logic          room_given_n;
+  (* keep *) logic          room_given_s;
+
+  assign taken_l      = reserved_l + LW'(grant_l);
+  assign taken_n      = reserved_n + NW'(grant_n);
+  assign taken_s      = reserved_s + NW'(grant_s);
+  assign given_l      = taken_l - LW'(1);
+  assign given_n      = taken_n - NW'(1);
+  assign given_s      = taken_s - NW'(1);
+  assign room_taken_l = (taken_l != LW'(LOCAL_PLACES));
+  assign room_taken_n = (taken_n != NW'(NEIGHBOUR_PLACES));
+  assign room_taken_s = (taken_s != NW'(NEIGHBOUR_PLACES));
+  assign room_given_l = (given_l != LW'(LOCAL_PLACES));
+  assign room_given_n = (given_n != NW'(NEIGHBOUR_PLACES));
+  assign room_given_s = (given_s != NW'(NEIGHBOUR_PLACES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,9 +130,9 @@ module store_arbiter
       reserved_l <= free_local ? given_l : taken_l;
       reserved_n <= free_n ? given_n : taken_n;
       reserved_s <= free_s ? given_s : taken_s;
-      room_l     <= free_local ? (given_l != LW'(LOCAL_PLACES)) : (taken_l != LW'(LOCAL_PLACES));
-      room_n     <= free_n ? (given_n != NW'(NEIGHBOUR_PLACES)) : (taken_n != NW'(NEIGHBOUR_PLACES));
-      room_s     <= free_s ? (given_s != NW'(NEIGHBOUR_PLACES)) : (taken_s != NW'(NEIGHBOUR_PLACES));
+      room_l     <= free_local ? room_given_l : room_taken_l;
+      room_n     <= free_n ? room_given_n : room_taken_n;
+      room_s     <= free_s ? room_given_s : room_taken_s;
     end
   end
 
