@@ -199,8 +199,9 @@ loop                 credits      words per cycle
 3 cycles (planned)   2            0.667
 3 cycles (planned)   3            1.0
 3 cycles (planned)   4            1.0
-4 cycles (fallback)  3            0.75
-4 cycles (fallback)  4            1.0
+4 cycles             2            0.5
+4 cycles             3            0.75
+4 cycles             4            1.0
 ===================  ===========  ===============
 
 When ``seg_ready`` falls, the rotator stops taking words, words collect in
@@ -217,13 +218,42 @@ request moves into the arbiter input register.
 
 Because the credit pins are not registered, the credit paths cross the tile
 within one cycle. With the tile budgets below, a spine input arrives at
-0.25 ns and a credit output must leave by 0.30 ns before the next edge, so
-the tile has 1.0 - 0.25 - 0.30 - 0.03 = 0.42 ns for the path from
-``xrsp_in_valid`` to ``xcredit_rsp_*_out`` and from ``xcredit_*_in`` to the
-load of the output register. Both are kept a few gates deep. If they cannot
-close at 1.0 GHz, the fallback is to register the credit inputs, which
-makes the loop four cycles long, and to build with ``STITCH_DEPTH`` = 4. The
-rates in Interface are then restated.
+0.25 ns and a credit output must leave by 0.30 ns before the next edge, so at
+833 ps the tile has 0.833 - 0.25 - 0.30 - 0.03 = 0.25 ns for the path from
+``xrsp_in_valid`` to ``xcredit_rsp_*_out``. A credit input passes the top's
+reset gating of the link after its spine register and reaches the tile about
+0.30 ns after the clock, which leaves about 0.50 ns to the registers it loads.
+
+Registering the credit inputs would make the loop four cycles long. Two
+credits then give 0.5 words a cycle, and the ``neighbour`` run at
+``STITCH_DEPTH`` 2 must show 600 to 720 per mille, so there is no such
+fallback. The credit paths are built shallow instead:
+
+- Beside each credit count a register says whether a credit is in hand. It
+  is worked out in the cycle before, so a credit pin only completes a
+  transfer that waits for it, through one gate into the ready and one more
+  into the load.
+- Every register that a credit changes (the credit counts and flags, the
+  arbiter's return places, the request and response output registers)
+  takes one of two values worked out from registered state, and the pin or
+  the load makes the final select. Those values are kept nets in the RTL,
+  because synthesis otherwise pulls the pins back into the arithmetic behind
+  them. A neighbour return queue is pushed on every arrival and popped by
+  the load alone.
+- The data select of the response output register follows only the pin of
+  the neighbour whose turn it is, so the 320 bits see one gate and its
+  buffer tree. In a cycle without a load the register may take the other
+  neighbour's word, which nobody reads, since ``xrsp_out_valid`` stays 0.
+- Where ``xrsp_in_valid`` enters a credit output, a queue push or a queue
+  pop, it passes one gate, and the local return path does not see it.
+
+Before this structure the worst credit input path ran from
+``xcredit_rsp_s_in`` through three full adders to the arbiter's room flag,
+445 ps from pin to register, with +1.9 ps on the routed tile at SS and the
+credit inputs at 0.30 ns. On the routed tile of commit ``a0e3132`` the
+worst credit input path has +39.6 ps and ends in the read pointer of a
+neighbour return queue, and the credit outputs have +117.3 ps (+81.5 ps
+before).
 
 Store loop and return places
 ----------------------------
