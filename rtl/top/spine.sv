@@ -34,7 +34,7 @@ module spine (
   // Responses arriving at each tile, from the link above and the link below.
   // Index c is the tile that receives them.
   logic [7:0]    from_north_valid;
-  logic [7:0]    from_north_select;
+  logic [79:0]   from_north_select;
   logic [2559:0] from_north_data;
   logic [7:0]    from_south_valid;
   logic [2559:0] from_south_data;
@@ -73,7 +73,7 @@ module spine (
       .south_xcredit_req_n_in  (xcredit_req_n_in[b+1]),
       .south_xcredit_rsp_n_in  (xcredit_rsp_n_in[b+1]),
       .south_rsp_valid         (from_north_valid[b+1]),
-      .south_rsp_select        (from_north_select[b+1]),
+      .south_rsp_select        (from_north_select[(b+1)*10 +: 10]),
       .south_rsp_data          (from_north_data[(b+1)*320 +: 320])
     );
   end
@@ -84,7 +84,7 @@ module spine (
   assign xcredit_req_n_in[0] = 1'b0;
   assign xcredit_rsp_n_in[0] = 1'b0;
   assign from_north_valid[0] = 1'b0;
-  assign from_north_select[0] = 1'b0;
+  assign from_north_select[9:0] = '0;
   assign from_north_data[319:0] = '0;
 
   assign xreq_s_valid[7] = 1'b0;
@@ -100,7 +100,10 @@ module spine (
   // short, since the tile ignores data without a valid.
   for (genvar c = 0; c < 8; c++) begin : g_merge
     assign xrsp_in_valid[c] = from_north_valid[c] | from_south_valid[c];
-    assign xrsp_in_data[c*320 +: 320] = from_north_select[c] ? from_north_data[c*320 +: 320] : from_south_data[c*320 +: 320];
+    for (genvar band = 0; band < 10; band++) begin : g_band
+      assign xrsp_in_data[c*320 + band*32 +: 32] = from_north_select[c*10 + band]
+          ? from_north_data[c*320 + band*32 +: 32] : from_south_data[c*320 + band*32 +: 32];
+    end
   end
 
 endmodule

@@ -40,7 +40,7 @@ module spine_link (
   output logic         south_xcredit_req_n_in,
   output logic         south_xcredit_rsp_n_in,
   output logic         south_rsp_valid,
-  output logic         south_rsp_select,
+  output logic [9:0]   south_rsp_select,
   output logic [319:0] south_rsp_data
 );
 
@@ -83,6 +83,19 @@ module spine_link (
       credit_req_north <= south_xcredit_req_n_out;
       credit_rsp_south <= north_xcredit_rsp_s_out;
       credit_rsp_north <= south_xcredit_rsp_n_out;
+    end
+  end
+
+  // The response select steers 320 data bits of the southern tile's input
+  // mux, so it has a copy for each band of 32 bits. Each copy loads as the
+  // valid does.
+  logic [9:0] rsp_south_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_south_select <= '0;
+    end else begin
+      rsp_south_select <= {10{rsp_south_load}};
     end
   end
 
@@ -150,7 +163,7 @@ module spine_link (
   assign north_xreq_s_addr = req_north_addr;
 
   assign south_rsp_valid = rsp_south_valid & gate_rst_n;
-  assign south_rsp_select = rsp_south_valid;
+  assign south_rsp_select = rsp_south_select;
   assign south_rsp_data = rsp_south_data;
   assign north_rsp_valid = rsp_north_valid & gate_rst_n;
   assign north_rsp_data = rsp_north_data;
