@@ -53,57 +53,111 @@ module fetch_splitter
   } desc_t;
 
   // descriptor queue
+  // Two entries take the pins in turn, with nothing between pin and flop but the port buffer,
+  // and the head is read through a multiplexer. The size check and the clamps work behind the
+  // entries, since the west pins leave too little of the cycle for them.
   logic  desc_empty;
   logic  desc_full;
   logic  desc_accept;
   logic  desc_pop;
-  logic  width_bad;
-  logic  height_bad;
+  logic  desc_write;
+  logic  desc_read;
   desc_t desc_in;
   desc_t desc;
+  desc_t desc_entry [2];
 
   assign fetch_ready = cfg_enable && !desc_full;
   assign desc_accept = fetch_valid && fetch_ready;
-  assign width_bad   = (fetch_width == 7'd0) || (fetch_width > 7'd72);
-  assign height_bad  = (fetch_height == 7'd0) || (fetch_height > 7'd72);
 
   always_comb begin
     desc_in        = '0;
     desc_in.x      = fetch_x;
     desc_in.y      = fetch_y;
+    desc_in.width  = fetch_width;
+    desc_in.height = fetch_height;
     desc_in.slot   = fetch_slot;
     desc_in.pic    = fetch_pic;
-    desc_in.width  = (fetch_width == 7'd0) ? 7'd1 : (width_bad ? 7'd72 : fetch_width);
-    desc_in.height = (fetch_height == 7'd0) ? 7'd1 : (height_bad ? 7'd72 : fetch_height);
   end
+
+  // fetch_valid comes late in the cycle, so every next value is worked out for both of its
+  // values from registered state, and fetch_valid only picks one. The candidates are kept as
+  // nets, since synthesis would otherwise fold fetch_valid back into the deeper logic.
+  (* keep *) logic empty_idle;
+  (* keep *) logic empty_offered;
+  (* keep *) logic full_idle;
+  (* keep *) logic full_offered;
+  (* keep *) logic write_offered;
+
+  assign empty_idle  = desc_empty || (desc_pop && !desc_full);
+  assign empty_offered = empty_idle && !fetch_ready;
+  assign full_idle   = desc_full && !desc_pop;
+  assign full_offered  = fetch_ready ? (!desc_pop && !desc_empty) : full_idle;
+  assign write_offered = desc_write ^ fetch_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      size_error <= 1'b0;
+      desc_empty <= 1'b1;
+      desc_full  <= 1'b0;
+      desc_write <= 1'b0;
+      desc_read  <= 1'b0;
     end else begin
-      size_error <= desc_accept && (width_bad || height_bad);
+      desc_empty <= fetch_valid ? empty_offered : empty_idle;
+      desc_full  <= fetch_valid ? full_offered : full_idle;
+      desc_write <= fetch_valid ? write_offered : desc_write;
+      desc_read  <= desc_pop ? !desc_read : desc_read;
     end
   end
 
-  // the entries are clock gated so that fetch_valid drives two gates and not every data bit
-  stream_fifo #(
-    .WIDTH ($bits(desc_t)),
-    .DEPTH (2),
-    .GATED (1'b1),
-    .SHIFT (1'b1)
-  ) u_desc_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .write       (desc_accept),
-    .push        (desc_accept),
-    .push_data   (desc_in),
-    .pop         (desc_pop),
-    .empty       (desc_empty),
-    .full        (desc_full),
-    .almost_full (),
-    .head        (desc)
-  );
+  // The entry at the write pointer takes the pins in every cycle that the queue has room, and
+  // an accepted descriptor stays because the pointer moves on. fetch_valid then reaches no clock
+  // gate, whose clock pin sits well ahead of the registers.
+  for (genvar i = 0; i < 2; i++) begin : g_desc
+    logic  entry_clk;
+    desc_t value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fetch_ready && (desc_write == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= desc_in;
+    end
+
+    assign desc_entry[i] = value;
+  end
+
+  assign desc = desc_entry[desc_read];
+
+  // size check
+  // The check reads the entry that took the descriptor, so size_error still rises in the cycle
+  // after the descriptor is accepted.
+  logic  size_check;
+  logic  width_bad;
+  logic  height_bad;
+  desc_t newest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      size_check <= 1'b0;
+    end else begin
+      size_check <= desc_accept;
+    end
+  end
+
+  assign newest     = desc_entry[!desc_write];
+  assign width_bad  = (newest.width == 7'd0) || (newest.width > 7'd72);
+  assign height_bad = (newest.height == 7'd0) || (newest.height > 7'd72);
+  assign size_error = size_check && (width_bad || height_bad);
+
+  // clamps
+  // A width clamped to 1 or 72 stays on the same side of 32 and 64, so the segment count
+  // reads the raw width and only the height is clamped.
+  logic [6:0] height;
+
+  assign height = (desc.height == 7'd0) ? 7'd1 : ((desc.height > 7'd72) ? 7'd72 : desc.height);
 
   // columns
   logic [9:0]      first_word;
@@ -175,9 +229,7 @@ module fetch_splitter
   logic        south;
   logic        above_all;
   logic        south_all;
-  logic [6:0]  height;
 
-  assign height          = desc.height;
   assign y_wide          = {desc.y[13], desc.y};
   assign first_wide      = {2'b00, cfg_row_first};
   assign end_wide        = {2'b00, cfg_row_end};
