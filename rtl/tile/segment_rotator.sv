@@ -2,7 +2,8 @@
 // Stage 1 keeps the last two words of a row. In an unaligned row the first word only fills
 // stage 1, and each later word completes a segment with the word before it. The shift and the
 // padding of columns outside the picture with the edge sample take one cycle, from stage 1
-// into stage 2, which holds the finished segment.
+// into stage 2, which holds the finished segment. Finished segments wait for the port in two
+// registers used in turn, and the port reads the one at the head through a multiplexer.
 module segment_rotator
   import tile_pkg::*;
 (
@@ -150,70 +151,117 @@ module segment_rotator
     place_2   <= place_1;
   end
 
-  // output register and skid register
-  // seg_ready acts on these two only, so the readiness seen upstream is always registered
-  // and never reaches a credit pin.
-  logic         out_valid;
-  logic         port_valid;
-  logic         skid_valid;
-  logic [319:0] skid_data;
-  place_t       skid_place;
-  place_t       out_place;
-  logic         push;
-  logic         out_free;
-  logic         out_load;
-  logic         skid_load;
-  logic         out_clk;
-  logic         skid_clk;
+  // segment registers
+  // Entries A and B take turns. The head entry is at the port (out_valid), and the other one
+  // holds a segment while the port stalls (skid_valid). A segment is written into the entry
+  // that is not at the head, so the gates open on registered state and seg_ready only moves
+  // the head and the flags. The head moves when a single output register would load, and the
+  // port shows what that register would hold, except that after a reset it shows entry A.
+  // seg_ready is kept off the clock gates, because a gate over 330 flops has its clock pin
+  // about 170 ps ahead of them, and the enable check from the pin failed.
+  logic            out_valid;
+  logic            port_valid;
+  logic            skid_valid;
+  logic            head;
+  logic            push;
+  logic [319:0]    segment_a;
+  logic [319:0]    segment_b;
+  place_t          place_a;
+  place_t          place_b;
+  place_t          out_place;
+  logic            clk_a;
+  logic            clk_b;
+  (* keep *) logic filled;
 
   assign skid_free = !skid_valid;
   assign push      = valid_2 && skid_free;
-  assign out_free  = !out_valid || seg_ready;
-  assign out_load  = out_free && (skid_valid || push);
-  assign skid_load = !out_free && push;
+  assign filled    = skid_valid || valid_2;
 
-  // port_valid is a copy of out_valid that drives the pin alone, since the pin budget is short
+  // seg_ready comes late in the cycle, so every next value is worked out for both of its
+  // values from registered state, and seg_ready only picks one. The candidates are kept as
+  // nets, since synthesis would otherwise fold seg_ready back into the deeper logic.
+  // port_valid is a copy of out_valid that drives the pin alone, since the pin budget is short.
+  (* keep *) logic held;
+  (* keep *) logic kept;
+  (* keep *) logic head_ready;
+  (* keep *) logic head_stalled;
+  logic            head_next;
+
+  assign held         = filled || out_valid;
+  assign kept         = filled && out_valid;
+  assign head_ready   = head ^ filled;
+  assign head_stalled = head ^ (filled && !out_valid);
+  assign head_next    = seg_ready ? head_ready : head_stalled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
+      head       <= 1'b0;
     end else begin
-      if (out_free) begin
-        out_valid  <= skid_valid || push;
-        port_valid <= skid_valid || push;
-      end
-      if (out_free) begin
-        skid_valid <= 1'b0;
-      end else if (push) begin
-        skid_valid <= 1'b1;
-      end
+      out_valid  <= seg_ready ? filled : held;
+      port_valid <= seg_ready ? filled : held;
+      skid_valid <= seg_ready ? 1'b0 : kept;
+      head       <= head_next;
     end
   end
 
-  clock_gate u_gate_skid (
+  clock_gate u_gate_a (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (push && head),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .gated_clk   (clk_a)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data  <= segment_2;
-    skid_place <= place_2;
+  always_ff @(posedge clk_a) begin
+    segment_a <= segment_2;
+    place_a   <= place_2;
   end
 
-  clock_gate u_gate_out (
+  clock_gate u_gate_b (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (push && !head),
     .test_enable (scan_en),
-    .gated_clk   (out_clk)
+    .gated_clk   (clk_b)
   );
 
-  always_ff @(posedge out_clk) begin
-    seg_data  <= skid_valid ? skid_data : segment_2;
-    out_place <= skid_valid ? skid_place : place_2;
+  always_ff @(posedge clk_b) begin
+    segment_b <= segment_2;
+    place_b   <= place_2;
   end
+
+  // port multiplexer
+  // Each band of four lanes reads its own pair of one-hot copies of the head, so that a copy
+  // drives 40 multiplexers and the pins keep their short budget.
+  localparam int BAND_BITS  = 40;
+  localparam int BANDS      = 320 / BAND_BITS;
+  localparam int PLACE_BAND = BANDS / 2;
+
+  logic [BANDS-1:0] show_a;
+  logic [BANDS-1:0] show_b;
+
+  // The copies load the next head rather than toggle, because synthesis would turn a toggle
+  // into a clock gate on seg_ready.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      show_a <= '1;
+      show_b <= '0;
+    end else begin
+      show_a <= {BANDS{!head_next}};
+      show_b <= {BANDS{head_next}};
+    end
+  end
+
+  for (genvar b = 0; b < BANDS; b++) begin : g_band
+    localparam int LOW = BAND_BITS * b;
+
+    assign seg_data[LOW +: BAND_BITS] = ({BAND_BITS{show_a[b]}} & segment_a[LOW +: BAND_BITS])
+                                      | ({BAND_BITS{show_b[b]}} & segment_b[LOW +: BAND_BITS]);
+  end
+
+  assign out_place = ({$bits(place_t){show_a[PLACE_BAND]}} & place_a)
+                   | ({$bits(place_t){show_b[PLACE_BAND]}} & place_b);
 
   assign seg_valid = port_valid;
   assign seg_row   = out_place.row;
