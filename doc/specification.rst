@@ -99,7 +99,7 @@ the descriptor is accepted at the requesting tile's ``fetch_*`` ports.
 =====  =====================================================  ============
 cycle  request path                                           tile
 =====  =====================================================  ============
-1      descriptor register at the tile input                  requester
+1      descriptor queue entry at the tile input               requester
 2      splitter, clamp and cut                                requester
 3      splitter, word sequencer (first neighbour read)        requester
 4      watermark gate                                         requester
@@ -125,7 +125,7 @@ cycle  return path                                            tile
 3      spine register                                         top
 4      rotator stage 1, straight from the spine register      requester
 5      rotator shift and padding, segment register            requester
-6      segment output register (``seg_*``)                    requester
+6      segment register at the port (``seg_*``)               requester
 =====  =====================================================  ============
 
 The segment leaves in cycle 6 against a limit of 10. The four spare cycles
@@ -205,9 +205,10 @@ loop                 credits      words per cycle
 
 When ``seg_ready`` falls, the rotator stops taking words, words collect in
 the stitch buffer and their credits stay at the requester. The buffer has
-one entry per credit and cannot overflow. ``seg_ready`` enters through a
-skid register so that it never reaches a credit pin, and the credit output
-depends only on registered state and ``xrsp_in_valid``.
+one entry per credit and cannot overflow. ``seg_ready`` acts only on the
+two segment registers at the port (section Late west inputs), so it never
+reaches a credit pin, and the credit output depends only on registered state
+and ``xrsp_in_valid``.
 
 The request link works the same way. For each neighbour the server has an
 arbiter input register, which plays the part of rotator stage 1, and a
@@ -281,16 +282,16 @@ splitter's adders and comparators, and buffers for the wide select lines.
 ==================================================  ======  ===========  ============
 tile unit                                           flops   other cells  total
 ==================================================  ======  ===========  ============
-descriptor register and queue, 3 x 56               170     130          300
+descriptor queue, 2 x 55, and its flags             115     130          245
 fetch splitter, clamp, cut and two sequencers       260     1,000        1,260
 watermark inputs (3 x 21) and gate                  125     300          425
 store arbiter and request queues (2 x 4 x 26)       290     500          790
 store input, return queues (2 x 5 x 320), output    3,840   1,950        5,790
 local return path, 6 x (320 + 30 tag)               2,100   900          3,000
 stitch buffer (3 x 320), tag and order queues       1,450   750          2,200
-rotator, stage 1, segment, output and skid          1,671   2,900        4,571
+rotator, stage 1, segment and two port registers    1,688   2,900        4,588
 credits, status, clock gates and select buffers     40      1,250        1,290
-total after synthesis                               9,946   9,680        about 19,600
+total after synthesis                               9,908   9,680        about 19,600
 timing repair, hold buffers and clock tree                               about 4,200
 placed tile                                                              about 25,000
 ==================================================  ======  ===========  ============
@@ -474,8 +475,8 @@ Tile floorplan
 ~~~~~~~~~~~~~~
 
 Placement follows the data. The west strip holds the port registers (the
-descriptor register, store request and store input registers, segment
-output and skid registers), the middle holds the stitch buffer, the return
+descriptor queue, the store request and store input registers, and the
+two segment registers at the port), the middle holds the stitch buffer, the return
 queues and the local return path, and the east strip holds the response
 router's output register and the request and credit logic that face the
 spine. Each lane's datapath stays in its band as far as the rotator allows.
@@ -787,6 +788,64 @@ minimum of 0. A BUFx2 takes 12.2 ps at FF with the early derate, which
 leaves 2 ps past the same 10 ps, so the west inputs keep a minimum of 0 at
 the tile too. The top's own ports keep 0, since the cores give no hold
 contract beyond it (Integration notes, section Port timing).
+
+Late west inputs
+~~~~~~~~~~~~~~~~
+
+At 833 ps a west input leaves the tile 253 ps (``fetch_*``), 203 ps
+(``seg_ready``) or 153 ps (``store_rsp_data``) before the 30 ps of
+uncertainty, and the derates of both clock paths and the register's setup
+come out of that. The RTL therefore keeps these inputs one gate from their
+registers and away from every clock gate. A gate's enable is checked at the
+gate's clock pin, and for a gate over a whole 320-bit entry that pin sits
+near the clock root, about 170 ps ahead of the registers.
+
+* The descriptor queue has two entries that take the fetch pins in turn,
+  with nothing ahead of the flops but the port buffer. The entry at the
+  write pointer is open in every cycle that the queue has room, so its gate
+  depends on registered state alone. The size check and the height clamp
+  read the entries, and ``size_error`` still rises in the cycle after the
+  descriptor is accepted. The width needs no clamp, because a clamp to 1 or
+  72 leaves it on the same side of 32 and 64.
+* The rotator keeps finished segments in two registers used in turn, and the
+  port reads the one at the head through an AND-OR multiplexer. Its selects
+  are one-hot copies of the head, one pair for each band of four lanes. A
+  segment is written into the register that is not at the head, so
+  ``seg_ready`` moves only the head, its copies and the valid flags. The
+  head moves exactly when a single output register would load. The one
+  difference at the port is that after a reset it shows the first register
+  while ``seg_valid`` is 0, where an output register would keep the last
+  segment.
+* ``fetch_valid`` and ``seg_ready`` choose, in the last gate before each
+  register, between next values that are worked out from registered state.
+  These candidates are kept as nets, since synthesis would otherwise fold
+  the late input back into deeper logic.
+
+We first tried gates for each band of four lanes in the rotator. With 40 to
+50 flops each gate still had a buffer below it and its clock pin 90 to
+100 ps ahead of the registers, and ``seg_ready``, spread over 16 enables
+along the height of the tile, missed them by up to 65 ps.
+
+The table gives the worst slack of each group on the routed tile at SS with
+the sign-off's extraction, before the change (``e6674f4``), with the new
+descriptor queue (``3a60d72``) and with both changes (``cc880ac``). From one
+layout run to the next these figures move by 10 to 20 ps.
+
+======================  =========  =========  =========
+group                   e6674f4    3a60d72    cc880ac
+======================  =========  =========  =========
+``fetch_*``, in         -54.6 ps   +9.3 ps    +33.1 ps
+``seg_ready``, in       -74.5 ps   -64.0 ps   +6.3 ps
+``seg_*``, out          +49.1 ps   +67.1 ps   +33.6 ps
+``status_*``, out       +223.8 ps  +104.3 ps  +101.3 ps
+``store_rsp_data``, in  -51.1 ps   -74.3 ps   -12.2 ps
+======================  =========  =========  =========
+
+The short paths from these pins get hold buffers at FF, which take their
+setup slack at SS down to a few picoseconds, so ``seg_ready`` keeps less
+room than its one gate suggests. ``store_rsp_data`` goes from its port
+buffer straight into the store input register, so the RTL has nothing left
+to take out of that path, and it still misses.
 
 Peak workload
 -------------
