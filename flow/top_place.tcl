@@ -78,16 +78,17 @@ for {set c 0} {$c < 8} {incr c} {
 # the register block and the tile. The tile's side has 0.30 ns of budget
 # against a whole cycle on the block's side. At 833 ps, with both 165 um
 # tileward of the midpoint, the block's side of the copies kept 126 to 191 ps
-# while tile 7's side missed by 14 ps, and with both at 250 um the status
-# read-back into the block missed by 17 ps. So the copies sit 250 um tileward
-# and the status registers 165 um, or beside the tile where that is nearer.
-# They give way southward to other regions.
+# while tile 7's side missed by 14 ps, and the status read-back into the block
+# missed by 17 to 21 ps while the tile's side of the status kept 219 ps. So the
+# copies sit 250 um tileward of the midpoint and the status registers 100 um,
+# or beside the tile where that is nearer. They give way southward to other
+# regions.
 set block_y [expr {double([$die yMax]) / $dbu - 10.0}]
 for {set c 0} {$c < 8} {incr c} {
     set tile [[$block findInst u_tile_$c] getBBox]
     set tile_y [expr {([$tile yMin] + [$tile yMax]) / 2.0 / $dbu}]
     guide tile_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 250.0)}] 1
-    guide status_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 165.0)}] 1
+    guide status_$c [expr {$tile_y + max(0.0, ($block_y - $tile_y) / 2 - 100.0)}] 1
 }
 
 # The held-cycle count's sample of the selected tile's status bit stands
