@@ -23,6 +23,7 @@ include tools/tools.mk
 -include flow/repair_nets.mk
 -include flow/power.mk
 -include flow/path_classes.mk
+-include flow/lef_compare.mk
 -include tests/checks.mk
 -include tests/held_bench.mk
 

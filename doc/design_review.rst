@@ -477,3 +477,87 @@ Building release 1.2 found one more fault, which is kept here in the same form.
        hold buffers on 475 segment outputs of tiles 4 to 7.
      - ``make check-flat`` (hold at FF +7.1 ps); record Port budgets and
        the corners of a session.
+
+Release 1.3: a 1.2 GHz speed grade
+----------------------------------
+
+The plan of the speed grade was reviewed in the same way, against the
+requirements, by working the grade through release 1.2's design at 833 ps.
+The grade is not closed yet, and the last column says what the head shows
+(record Speed grade closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Faster port cells take away the hold cover at the tile boundary.
+       The top's port buffer (12.2 ps at FF) covers the 10 ps by which a
+       tile's registers may lag the top's, and as SLVT it falls to about
+       8 to 10 ps, while an SLVT segment register loses 5 to 13 ps of
+       clock-to-output at FF.
+     - Port buffers and port registers keep their threshold voltage (no
+       SLVT anywhere), and the boundary derivation is done again for the
+       LVT cells that synthesis and repair chose (Specification, section
+       Port budgets): an LVT spine register leaves 18 ps past the lag
+       against the assumed 25, which the top's own hold repair covers at
+       the tile pin, and the west inputs keep 0. The hold contract at the
+       ports stays 0 ps.
+     - Top sign-off ``slack`` hold at FF; ``make check-flat`` at FF; the
+       derivation in the specification.
+   * - S2
+     - high
+     - The port paths are not registered at their pins. At 833 ps the
+       released layouts miss by 113 ps on ``fetch_*`` (clamps and the
+       queue's shift mux between pin and register), by 141 ps on
+       ``seg_ready`` (a clock gate's enable) and by 96 ps on the store
+       responses (hold buffers), and the top by up to 142 ps through the
+       tiles.
+     - The descriptor queue takes the pins straight into its entries, the
+       rotator's port registers are used in turn so that ``seg_ready``
+       reaches no gate, and the west ports' own registers stand in a 6 um
+       strip along the west edge. Measure-first and closure tables by
+       port group.
+     - Records Speed grade, measure first and Speed grade closure; tile
+       and top sign-off ``slack`` at SS; flat setup at SS. The store
+       responses still miss (listed).
+   * - S3
+     - medium
+     - The readies are gated by the domain's synchronised reset, and a path
+       from a synchroniser to the farthest tile's west pin would have about
+       -8 ps.
+     - Not a fault as stated: the top has a reset copy per core beside its
+       west port strip, and the readies are gated by that copy. The reset
+       copies to their loads are a group of the measure-first table.
+     - Measure-first table (reset copies fail only into the tiles' spine
+       and credit pins, 14 endpoints at release 1.2's layout, and none at
+       the head); top sign-off ``slack`` at SS.
+   * - S4
+     - medium
+     - The credit loops have no fallback: a four-cycle loop at
+       ``STITCH_DEPTH`` 4 gives 500 per mille in the locked run at depth 2
+       against 600 to 720.
+     - The credit inputs have a budget of their own (0.30 ns, after the
+       top's link reset gate), and every credit pin selects between values
+       worked out from registered state (Specification, section Flow
+       control). The return path stays exactly 6 cycles.
+     - Measure-first table, group credit paths (-105.3 ps at release 1.2,
+       +74.6 ps on the head's tile); the bench's run at ``STITCH_DEPTH`` 2
+       (667 per mille) and its ``latency`` run.
+   * - S5
+     - low
+     - ``axi_clk`` at ``clk`` divided by two runs at 600 MHz in this
+       grade, and no integer division of 1.2 GHz gives the requirements'
+       500 MHz. The crossing window of one nanosecond becomes 833 ps.
+     - 600 MHz stated in the integration notes and beside the
+       requirements' figure in the README. The crossing window is one
+       ``clk`` period less the 40 ps between the clock ports, which the
+       SDC gives as inter-clock uncertainty.
+     - Top sign-off ``slack`` at SS on the crossing paths; integration
+       notes, section Speed grade at 1.2 GHz.

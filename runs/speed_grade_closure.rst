@@ -1,0 +1,119 @@
+Speed grade closure
+===================
+
+The speed grade was closed in the plan's order of levers, each judged on
+the routed tile or the repaired top with the sign-off's own extraction
+rules (``flow/signoff_rc.tcl``) at SS and 833 ps, grouped by
+``flow/report_path_classes.tcl`` and ``flow/path_classes.py`` as in the
+record Speed grade, measure first. Each layout run below was a build from
+synthesis in a folder of its own, at the commit named, with 6 threads for
+the tile and 4 for the top. The figures of a routed run vary by about
+20 ps from one build to the next where nothing on the path changed (the
+store responses read -18.5, -11.9 and -28.6 ps in three builds whose
+changes lay elsewhere), so a lever counts only where it moved a group by
+more than that, or where the path shows why.
+
+Runs
+----
+
+Tile: worst setup at SS, failing setup endpoints and cells by threshold
+voltage. Top: the same after the repair stage (``7_repair``), on the tile
+views of its run.
+
+====  =============================================  ========  ==========  =====  ==========  ==========
+run   change                                         tile ps   tile fails  LVT %  top ps      top fails
+====  =============================================  ========  ==========  =====  ==========  ==========
+r12   release 1.2 at 833 ps (measure first)          -141.2    908         2.1    -143.6      3,529
+it1   both levels synthesized again at 833 ps        -74.5     340         15.3   -138.1      2,772
+it2   clock trees in LVT at both levels              -36.7     158         12.9   -26.4       592
+it3   credit inputs' own budget, scan ports in       -41.8     296         16.5   -34.8       1,754
+      func at the top's figure plus 0.10 ns,
+      configuration copies 250 um tileward
+it5   west port registers in a 6 um strip            -30.8     151         15.8   -15.3       959
+it8   tile hold repair in LVT delay cells            -31.1     77          15.7   see it5     see it5
+it9   descriptor queue written from the pins,        -11.6     101         16.4   -30.6 (1)   1,558 (1)
+      rotator port registers used in turn,
+      credit-in-hand (RTL)
+====  =============================================  ========  ==========  =====  ==========  ==========
+
+(1) The top of it9 is its final layout, after the hold rounds.
+
+No run used SLVT. The tile's inside paths met 833 ps from it1 on, once
+synthesis aimed at the new period, and the top's own register-to-register
+paths never failed. What was left is port paths, and the rule keeps SLVT
+to register-to-register paths that fail in LVT.
+
+Measured
+--------
+
+Synthesis at 833 ps
+  Release 1.2 was synthesized for 1.0 GHz. Synthesized again at 833 ps the
+  tile's splitter, router and rotator paths met, the east inputs' ripple
+  adders became faster structures, and the LVT share rose from 2% to 15%.
+  Tile -141.2 -> -74.5 ps, 908 -> 340 failing, all of them west inputs.
+
+Clock trees in LVT
+  The tile's insertion at SS fell from 308 to 239 ps and the top's from
+  583 to 447 ps. At 5% on-chip variation on each side of a path, that gave
+  back about 37 ps in the tile (-74.9 -> -37.7 ps after finishing) and
+  most of the top's clock-skew part (-138 -> -26 ps after repair). The
+  balancing cells followed in a later run: with the ``axi_clk`` delay chain
+  still in RVT and balanced at FF, ``axi_clk`` came 122 ps behind ``clk``
+  at SS and the crossing's hold was -17.0 ps.
+
+Budgets at 833 ps
+  The credit inputs arrive about 300 ps after the clock, through the top's
+  link reset gating, so they have a budget of their own (Specification,
+  section Port budgets). The tile's scan ports in ``func`` had exactly the
+  top's figures, which left the top's port buffer and wire nothing, and
+  take 0.10 ns more now. The configuration copies at 165 um tileward
+  left tile 7's side 14 ps short, while the register block's side kept
+  126 to 191 ps, and they stand 250 um tileward since. Status registers
+  at the midpoint broke the register block's own paths by up to 260 ps
+  and were moved back. The held-cycle count's sample of the selected
+  status bit moved midway down the column, where at the north end it
+  missed by 38 ps from tile 7's status.
+
+West port registers at the pins
+  The first registers of the store responses sat 20 to 60 um from their
+  pins. In a 6 um strip along the west edge (363 registers), the store
+  responses' pin-to-register delay fell from 140 to 113 ps, -41.8 ->
+  -18.5 ps.
+
+Hold cells
+  A west input carries the hold delay that on-chip variation over the
+  whole tree asks for at FF, about 40 ps, and at SS that delay takes
+  twice as long. The store responses' registers are not late in the tree:
+  at FF their clock arrives at 126 ps on average against 129 ps for all
+  registers. LVT delay cells take 1.8 to 1.9 times their FF delay at SS,
+  against 2.0 to 2.1 in RVT, and the failing west inputs went from 149 to
+  77.
+
+RTL
+  The descriptor queue now takes the fetch pins straight into its
+  entries, with the clamps and the size check behind it, the rotator's
+  finished segments wait in two registers used in turn so that
+  ``seg_ready`` reaches no clock gate, and every credit pin selects between
+  values worked out from registered state (Specification, sections Fetch
+  splitter, Segment rotator and Flow control). In the tile, fetch -13.1 ->
+  +40.4 ps, ``seg_ready`` -32.2 -> +4.4 ps, the credit inputs +51.9 ->
+  +74.6 ps. The bench and the run at ``STITCH_DEPTH`` 2 (667 per mille)
+  pass.
+
+Tried and not kept
+------------------
+
+============================================  ==========================================
+change                                        result
+============================================  ==========================================
+clock-pin slew bound 45 ps in the tile,       tile -43.2 ps, TNS -6,674 ps, against
+  for faster leaves                           -31.7 ps and -1,272 ps
+hold margin 6 ps in the tile's first rounds   store responses -28.6 ps, no gain beyond
+                                              the run-to-run spread
+store responses' clock gate one buffer up     their clock-skew part 38 -> 51 ps, hold
+  the tree                                    delay 114 -> 107 ps, -11.6 -> -17.8 ps
+status registers at the midpoint              register block -260 ps, reset copy to
+                                              ``error_seen`` -129 ps
+status registers at the midpoint and          global route overflowed in the spine
+  ``error_seen`` at 165 um                    column beside tile 5
+============================================  ==========================================
