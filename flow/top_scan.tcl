@@ -30,9 +30,8 @@ proc by_location {insts} {
 }
 
 # The clk flops split into three chains of equal length from north to south.
-# The ports between two chains stand on the east edge where release 1.2's
-# abstract has them, near the splits and clear of the other east pins, so
-# that the abstract's pins stay those of release 1.2.
+# The ports between two chains move to the split on the east edge, clear of
+# the other east pins, so that each chain ends next to its scan_out.
 set clk_flops [by_location [dict get $flops clk]]
 set share [expr {int(ceil([llength $clk_flops] / 3.0))}]
 set chains [dict create \
@@ -42,9 +41,24 @@ set chains [dict create \
     35 [by_location [dict get $flops axi_clk]]]
 
 set east [[$block getDieArea] xMax]
-foreach {port y} {scan_out[32] 668.748 scan_in[33] 670.284 scan_out[33] 363.612 scan_in[34] 365.1} {
-    place_pin -pin_name $port -layer M4 -location "[expr {$east / double($dbu) - 0.1}] $y" \
-        -pin_size "0.2 0.024" -force_to_die_boundary
+set east_pins {}
+foreach port [$block getBTerms] {
+    set box [$port getBBox]
+    if {[$box xMax] == $east} { lappend east_pins [expr {([$box yMin] + [$box yMax]) / 2}] }
+}
+proc clear_of {y pins} {
+    foreach other $pins { if {abs($other - $y) < $::dbu} { return 0 } }
+    return 1
+}
+foreach {chain ports} {32 {scan_out[32] scan_in[33]} 33 {scan_out[33] scan_in[34]}} {
+    set y [lindex [[lindex [dict get $chains $chain] end] getLocation] 1]
+    foreach port $ports {
+        while {![clear_of $y $east_pins]} { set y [expr {$y + $dbu}] }
+        place_pin -pin_name $port -layer M4 -location "[expr {$east / double($dbu) - 0.1}] [expr {double($y) / $dbu}]" \
+            -pin_size "0.2 0.024" -force_to_die_boundary
+        lappend east_pins $y
+        set y [expr {$y + $dbu / 2}]
+    }
 }
 
 # A buffer beside each scan port, driving from one net into another
