@@ -57,6 +57,17 @@ top    2026-12-22  02:02  54df358       routed, sign-off (7)     +23.4     0    
 top    2026-12-22  02:21  54df358       routed, sign-off PASS    +23.4     0         +7.0   53 (14)       0    94,859 (5)    P
 tile   2026-12-22  02:37  d5c44c3       clean make signoff PASS  +25.8     0         +6.4   1             0    5,813         H, R, S
 top    2026-12-22  03:00  d5c44c3       clean make signoff PASS  +23.4     0         +7.0   53 (14)       0    94,859 (5)    H, R, S
+tile   2026-12-22  04:25  d5c44c3       release 1.2 at 833 (15)  -141.2    --        --     --            --   5,813         T
+top    2026-12-22  04:25  d5c44c3       release 1.2 at 833 (15)  -143.6    --        --     --            --   94,859 (5)    T
+tile   2026-12-22  04:34  e6674f4       routed (16)              -74.5     -7,890    +0.8   not recorded  --   5,952         U
+tile   2026-12-22  04:43  d967011       finished (16)            -36.7     -3,203    -0.3   not recorded  --   5,854         U
+top    2026-12-22  04:47  d967011       repaired (16)            -26.4     -23,084   --     not recorded  --   94,687 (5)    U
+tile   2026-12-22  05:05  c0f8c84       finished (16)            -41.8     -5,199    +0.4   not recorded  --   5,835         U
+tile   2026-12-22  05:14  57d20e1       finished (16)            -30.8     -1,272    +1.8   not recorded  --   5,856         U
+tile   2026-12-22  05:29  f10c10a       finished (16)            -31.1     -221      +2.1   not recorded  --   5,853         U
+top    2026-12-22  05:35  f10c10a       repaired (16)            -48.6     --        --     not recorded  --   not recorded  U
+tile   2026-12-22  06:39  2d81c17       routed, sign-off (17)    -11.6     -581      -0.5   2             0    5,984         U
+top    2026-12-22  07:00  2d81c17       routed, sign-off (17)    -26.3     -13,480   +7.3   33            0    94,951 (5)    U
 =====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -100,8 +111,17 @@ The 00:57 and 01:08 top runs and the 23:13 tile run recorded their figures
 with ``--record``, and the flat check failed on both of those top layouts
 (-8.3 ps, then -0.5 ps of hold at FF). The 02:21 top run, after the last
 hold round at FF alone, recorded its figures with ``--record`` too, and
-the flat check passed on its layout (+7.1 ps of hold at FF). The last two
-rows are release 1.2's run from a clean checkout (run 8 of record H).
+the flat check passed on its layout (+7.1 ps of hold at FF). The 02:37 and
+03:00 rows are release 1.2's run from a clean checkout (run 8 of record H).
+
+(15) Release 1.2's signed-off layouts timed at the speed grade's periods on
+the sign-off's extraction, with the path-class report. (16) A flow run of
+the speed grade, each in a build folder of its own; WNS is the path-class
+report's on the sign-off's extraction rules at SS (``flow/signoff_rc.tcl``)
+and TNS and hold the flow's own report of the stage. The commit is the
+one that took in the run's change. (17) The head's full sign-off runs at
+833 ps, ``SIGNOFF FAIL`` on the items of ``signoff/pending``; TNS is the
+sign-off's total over the failing endpoints.
 
 Records:
 
@@ -124,6 +144,8 @@ Records:
 * Q: Tile clock skew (runs of the clock-tree stage alone, not listed above)
 * R: Port skew of release 1.2 (the release run's port skew and its cause)
 * S: Worst paths of release 1.2 (the release run's worst setup and hold paths of each level)
+* T: Speed grade, measure first
+* U: Speed grade closure
 
 The testbench of release 1.1 has its own record, Release 1.1 testbench:
 held-cycle count.

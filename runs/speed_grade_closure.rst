@@ -16,27 +16,39 @@ more than that, or where the path shows why.
 Runs
 ----
 
-Tile: worst setup at SS, failing setup endpoints and cells by threshold
-voltage. Top: the same after the repair stage (``7_repair``), on the tile
-views of its run.
+Tile: worst setup at SS, failing setup endpoints and the LVT share of its
+cells, on the routed or finished tile. Top: worst setup at SS and failing
+endpoints after the repair stage (``7_repair``) on the tile views of its
+own run, or on the final layout where marked.
 
-====  =============================================  ========  ==========  =====  ==========  ==========
-run   change                                         tile ps   tile fails  LVT %  top ps      top fails
-====  =============================================  ========  ==========  =====  ==========  ==========
-r12   release 1.2 at 833 ps (measure first)          -141.2    908         2.1    -143.6      3,529
-it1   both levels synthesized again at 833 ps        -74.5     340         15.3   -138.1      2,772
-it2   clock trees in LVT at both levels              -36.7     158         12.9   -26.4       592
-it3   credit inputs' own budget, scan ports in       -41.8     296         16.5   -34.8       1,754
-      func at the top's figure plus 0.10 ns,
-      configuration copies 250 um tileward
-it5   west port registers in a 6 um strip            -30.8     151         15.8   -15.3       959
-it8   tile hold repair in LVT delay cells            -31.1     77          15.7   see it5     see it5
-it9   descriptor queue written from the pins,        -11.6     101         16.4   -30.6 (1)   1,558 (1)
-      rotator port registers used in turn,
-      credit-in-hand (RTL)
-====  =============================================  ========  ==========  =====  ==========  ==========
+====  ==================================================  ========  =====  =====  ==========  =====
+run   change                                              tile ps   fails  LVT %  top ps      fails
+====  ==================================================  ========  =====  =====  ==========  =====
+r12   release 1.2 at 833 ps (measure first)               -141.2    908    2.1    -143.6      3,529
+it1   both levels synthesized again at 833 ps             -74.5     340    15.3   -138.1      2,772
+it2   clock trees in LVT at both levels                   -36.7     158    12.9   -26.4       592
+it3   credit inputs' own budget, scan ports in func at    -41.8     296    16.5   -22.5       1,731
+      the top's figure plus 0.10 ns, configuration
+      copies 250 um tileward
+it5   west port registers in a 6 um strip; status         -30.8     151    15.8   -38.3       959
+      registers back at 165 um
+it8   tile hold repair in LVT delay cells; the            -31.1     77     15.7   -48.6       412
+      held-cycle count's sample midway (top on it8's
+      tile)
+it9   descriptor queue from the pins, rotator port        -11.6     101    16.4   -30.6 (1)   1,558
+      registers in turn, credit-in-hand (RTL)
+head  spine response selects by band, status registers    -11.6     101    16.4   -26.3 (2)   1,308
+      at 100 um (``2d81c17``)
+====  ==================================================  ========  =====  =====  ==========  =====
 
-(1) The top of it9 is its final layout, after the hold rounds.
+(1) Final layout, after the hold rounds. (2) The top's full sign-off run
+of the head's layout (hold +7.3 ps at FF); the tile's full run gave the
+same -11.6 ps and -0.5 ps of hold at FF.
+
+The worst top path moved between classes from run to run: the status
+read-back (-17 to -38 ps) until the held-cycle sample moved, a spine
+response select into tile 4 (-29.5 ps) until it was copied by band, and
+the store responses throughout.
 
 No run used SLVT. The tile's inside paths met 833 ps from it1 on, once
 synthesis aimed at the new period, and the top's own register-to-register
@@ -48,8 +60,8 @@ Measured
 
 Synthesis at 833 ps
   Release 1.2 was synthesized for 1.0 GHz. Synthesized again at 833 ps the
-  tile's splitter, router and rotator paths met, the east inputs' ripple
-  adders became faster structures, and the LVT share rose from 2% to 15%.
+  tile's splitter, router and rotator paths met, and so did the east
+  inputs, and the LVT share rose from 2% to 15%.
   Tile -141.2 -> -74.5 ps, 908 -> 340 failing, all of them west inputs.
 
 Clock trees in LVT
@@ -112,6 +124,9 @@ hold margin 6 ps in the tile's first rounds   store responses -28.6 ps, no gain 
                                               the run-to-run spread
 store responses' clock gate one buffer up     their clock-skew part 38 -> 51 ps, hold
   the tree                                    delay 114 -> 107 ps, -11.6 -> -17.8 ps
+top chain-split scan ports fixed at release   top -75.0 ps on the store responses and
+  1.2's places (``7029d26``)                  -13 ps of hold at the crossing, against
+                                              -26.3 and +7.3 ps
 status registers at the midpoint              register block -260 ps, reset copy to
                                               ``error_seen`` -129 ps
 status registers at the midpoint and          global route overflowed in the spine
