@@ -450,9 +450,16 @@ without a floorplan change. For the chip it changes these:
   budgets), and so does the hold contract at the ports, a minimum delay of
   0 ps on every port group.
 
-Every view is new at the sign-off of the grade. Its insertion delays,
-power at SS, TT and FF and the LEF compared with release 1.2's will be
-given here then.
+Every view is new at the sign-off of the grade. Its insertion delays and
+power at SS, TT and FF will be given here then. On the head's layouts
+(commit ``2d81c17``) ``make lef-compare`` against release 1.2's release
+run finds the tile's abstract unchanged (97.092 x 116.100 um and all
+1,600 pins, with their directions, layers and shapes), and the top's
+outline and 6,214 of its 6,218 pins unchanged. Four test pins on the east
+edge, ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]`` and
+``scan_in[34]``, stand where the top's own scan chains split, and they
+move by 0.3 to 3.5 um. Power on those layouts is 153.6, 191.7 and
+246.6 mW at SS, TT and FF.
 
 Release history
 ---------------
