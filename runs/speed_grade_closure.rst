@@ -112,6 +112,68 @@ RTL
   +74.6 ps. The bench and the run at ``STITCH_DEPTH`` 2 (667 per mille)
   pass.
 
+The head by port group
+----------------------
+
+The same tables as the measure-first record, on the head's layouts
+(``2d81c17``, the flow's final tile and top with the sign-off's extraction
+rules at SS). Tile, 101 failing endpoints, all store responses and one
+scan input into the same registers:
+
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+group        dir  outside  share  pin-register  wire  clock skew  setup  slack
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+fetch        in   550      253    127.3         1.8   49.9        35.4   +40.4
+fetch_ready  out  550      253    186.9         4.4   5.2                +60.9
+seg_ready    in   600      203    114.2         0.7   48.7        35.8   +4.4
+seg          out  600      203    189.0         4.9   -16.4              +30.4
+store_rsp    in   650      153    114.1         0.5   37.9        12.5   -11.6
+store_req    out  500      303    227.9         6.3   1.9                +73.1
+spine_in     in   250      553    446.1         1.0   44.4        37.7   +24.8
+credit_in    in   300      503    360.5         5.3   38.1        29.8   +74.6
+wm_cfg       in   300      503    401.0         1.2   35.6        31.7   +34.7
+spine_out    out  300      503    325.5         10.0  -1.4               +178.9
+credit_out   out  300      503    403.7         5.7   0.0                +99.2
+status       out  300      503    419.6         14.4  12.1               +71.3
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+
+Top, 1,308 failing endpoints, 1,303 of them west ports into the tiles and
+5 scan inputs into the tiles:
+
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+group        dir  outside  share  pin-register  wire  clock skew  setup  slack
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+fetch        in   450      353    66.5          0.4   264.4       -22.8  +45.0
+fetch_ready  out  450      353    474.1         0.8   -227.1             +105.9
+seg_ready    in   500      303    65.9          0.2   260.7       -21.6  -2.0
+seg          out  500      303    201.5         10.1  -0.8               +102.2
+store_rsp    in   550      253    76.6          0.2   260.7       -58.1  -26.3
+store_req    out  400      403    479.5         0.3   -227.1             +150.6
+wm           in   400      403    210.6         36.2  65.7        34.5   +92.2
+axi_in       in   1000     636    301.4         59.7  59.1        50.3   +225.2
+axi_out      out  1000     636    294.0         7.3   -0.9               +342.9
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+
+Cells by threshold voltage: tile LVT 16.4%, RVT 83.6%; top LVT 17.0%,
+RVT 83.0%; no SLVT at either level.
+
+What is left
+------------
+
+The store responses go from the pin through the top's port buffer and the
+tile's into a register, with nothing else but hold delay. Their window is
+what the two constraints leave between them: at SS, 153 ps in the tile
+(253 ps at the top) less the setup and the derated difference of the two
+clock paths; at FF, the hold time, 8 ps of uncertainty and the derated
+difference again. On the head's top the same pin reads -26.3 ps of setup
+at SS and about +7.5 ps of hold at FF, and each picosecond of delay taken
+off at FF gives back only about 1.85 ps at SS, so no share of the hold
+delay meets +10 ps of setup and +5 ps of hold together. Closing it needs a
+wider window: less insertion delay in the trunk and the tile, which the
+derates charge on both sides, or a clock path shared by the reference
+register and the store-response registers. Neither was tried in this
+spin. The scan inputs into the same registers follow them.
+
 Tried and not kept
 ------------------
 
