@@ -9,7 +9,9 @@ unchanged in picoseconds. The timing is the sign-off's own extraction at SS
 (``signoff/parasitics/SS.spef`` of each level's release-1.2 run) and its
 Liberty list, with the head's SDCs at commit ``f90f8dc``. The tables come
 from ``make tile-path-classes`` and ``make top-path-classes``
-(``flow/report_path_classes.tcl`` and ``flow/path_classes.py``).
+(``flow/report_path_classes.tcl`` and ``flow/path_classes.py``). The same
+layouts' worst paths at 1.0 GHz are in the record Worst paths of
+release 1.2.
 
 Classes follow each failing endpoint. At the tile a path from a port is a
 port class whatever its endpoint, and the rest are grouped by the unit of
