@@ -502,13 +502,16 @@ The grade is not closed yet, and the last column says what the head shows
        tile's registers may lag the top's, and as SLVT it falls to about
        8 to 10 ps, while an SLVT segment register loses 5 to 13 ps of
        clock-to-output at FF.
-     - Port buffers and port registers keep their threshold voltage (no
-       SLVT anywhere), and the boundary derivation is done again for the
+     - No SLVT anywhere, and the boundary derivation is done again for the
        LVT cells that synthesis and repair chose (Specification, section
        Port budgets): an LVT spine register leaves 18 ps past the lag
        against the assumed 25, which the top's own hold repair covers at
-       the tile pin, and the west inputs keep 0. The hold contract at the
-       ports stays 0 ps.
+       the tile pin, and the west inputs keep 0. The first registers of
+       the store responses, ``seg_ready`` and the scan inputs are LVT in
+       the layout and the hold cells at both levels are LVT: the tile's
+       own hold check at FF times them against a minimum delay of 0 ps at
+       the pin, and the top's times the lag through the tile's views. The
+       hold contract at the ports stays 0 ps.
      - Top sign-off ``slack`` hold at FF; ``make check-flat`` at FF; the
        derivation in the specification.
    * - S2

@@ -22,7 +22,7 @@ define tile_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TILE_REPORTS)/run_times.txt
 endef
 
-.PHONY: tile-cts tile-route tile-hold tile-final tile-gds tile-final-views tile-signoff tile-image-routed
+.PHONY: tile-cts tile-route tile-hold tile-trim tile-final tile-gds tile-final-views tile-signoff tile-image-routed
 
 # Clock tree and repair
 $(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/placed.def flow/tile_cts.tcl flow/scan_order.tcl tools/cts_bounds.tcl tools/hold_repair.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
@@ -55,8 +55,43 @@ $(TILE_BUILD)/hold.odb: $(TILE_BUILD)/hold.stamp
 	@cat $(TILE_REPORTS)/hold_before.txt $(TILE_REPORTS)/hold_after.txt
 tile-hold: $(TILE_BUILD)/hold.odb
 
+# Hold delay taken back on the late west inputs: each corner timed in a session of its own on
+# the sign-off's extraction, the picks, then the picks placed and routed. Setup is aimed at
+# +12 ps and hold kept at +3.5 ps by the estimate (record Speed grade closure).
+TILE_TRIM_SETUP_AIM := 12
+TILE_TRIM_HOLD_AIM := 3.5
+$(TILE_BUILD)/hold.def: $(TILE_BUILD)/hold.odb ;
+$(TILE_BUILD)/hold_signoff_rc.spef: $(TILE_BUILD)/hold.def flow/signoff_rc.tcl flow/via_resistance.tcl
+	@echo "tile: sign-off extraction of the held tile"
+	@RC_DEF=$< RC_SPEF=$@ RC_EXTRA_LEFS= $(TILE_RC_RUN) flow/signoff_rc.tcl \
+	    > $(TILE_BUILD)/logs/hold_signoff_rc.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/hold_signoff_rc.log; rm -f $@; exit 1; }
+$(TILE_BUILD)/trim.stamp: $(TILE_BUILD)/hold.odb $(TILE_BUILD)/hold_signoff_rc.spef flow/tile_trim.tcl flow/trim_window.tcl \
+    flow/trim_window.py $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+	@{ echo '$(TILE_TRIM_SETUP_AIM) $(TILE_TRIM_HOLD_AIM)'; sha256sum $(filter-out tile-always,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Two rounds: the second mends what the first one's estimates missed once routed
+$(TILE_BUILD)/trim.odb: $(TILE_BUILD)/trim.stamp
+	@mkdir -p $(TILE_REPORTS)
+	@for round in "hold trim1" "trim1 trim"; do set -- $$round; \
+	    echo "tile: trim, $$1 to $$2"; \
+	    if [ $$1 != hold ]; then \
+	        RC_DEF=$(TILE_BUILD)/$$1.def RC_SPEF=$(TILE_BUILD)/$$1_signoff_rc.spef RC_EXTRA_LEFS= $(TILE_RC_RUN) flow/signoff_rc.tcl \
+	            > $(TILE_BUILD)/logs/$$1_signoff_rc.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/$$1_signoff_rc.log; exit 1; }; \
+	    fi; \
+	    for corner in SS FF; do \
+	        $(TILE_BACK_ENV) TRIM_MODE=measure TRIM_CORNER=$$corner TRIM_FROM=$$1 TRIM_TO=$$2 $(PNR_RUN) flow/tile_trim.tcl \
+	            > $(TILE_BUILD)/logs/$$2_$$corner.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/$$2_$$corner.log; exit 1; }; \
+	    done; \
+	    python3 flow/trim_window.py $(TILE_BUILD)/$$2_SS.txt $(TILE_BUILD)/$$2_FF.txt $(TILE_TRIM_SETUP_AIM) $(TILE_TRIM_HOLD_AIM) \
+	        > $(TILE_BUILD)/$$2_edits.txt 2> $(TILE_REPORTS)/$$2_picks.txt || { tail -n 5 $(TILE_REPORTS)/$$2_picks.txt; exit 1; }; \
+	    tail -n 1 $(TILE_REPORTS)/$$2_picks.txt; \
+	    $(TILE_BACK_ENV) TRIM_MODE=apply TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_EDITS=$(TILE_BUILD)/$$2_edits.txt $(PNR_RUN) flow/tile_trim.tcl \
+	        > $(TILE_BUILD)/logs/$$2.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/$$2.log; exit 1; }; \
+	done
+tile-trim: $(TILE_BUILD)/trim.odb
+
 # Fill, routing check, final database and extracted timing
-$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/hold.odb flow/tile_finish.tcl flow/via_resistance.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
+$(TILE_BUILD)/finish.stamp: $(TILE_BUILD)/trim.odb flow/tile_finish.tcl flow/via_resistance.tcl $(TILE_BACK_SETTINGS) $(TILE_SDC) tile-always
 	$(content_stamp)
 $(TILE_BUILD)/final.def: $(TILE_BUILD)/finish.stamp
 	$(call tile_back_stage,finish)

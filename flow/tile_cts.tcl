@@ -15,6 +15,14 @@ source $platform/setRC.tcl
 set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Clock gates in LVT at twice the drive. The RTL's gate is the kit's RVT cell, whose slow
+# corner takes a larger share of every gated register's insertion delay than the LVT tree.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_R"} { $gate swapMaster $gate_master }
+}
+
 # Clock gates at the centre of their registers
 # A 320-bit entry spans every lane band, so its gate belongs mid-core, not beside the entry's
 # control logic where placement left it. Each subtree then starts in the middle of its loads.
@@ -72,6 +80,21 @@ read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The first registers of the late west inputs in LVT (record Speed grade closure: the store
+# responses' window between setup at SS and hold at FF)
+set swapped 0
+foreach pin [get_pins -quiet [get_fanout -from [get_ports $lvt_first_register_inputs] -endpoints_only -flat]] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} continue
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDFH.*)_ASAP7_75t_R$} $name -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        incr swapped
+    }
+}
+puts "first registers of late west inputs in LVT: $swapped"
+estimate_parasitics -placement
+
 file mkdir $reports
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_worst_slack -max -digits 1 > $reports/cts_before_repair.txt
@@ -80,9 +103,9 @@ report_worst_slack -min -digits 1 >> $reports/cts_before_repair.txt
 # Setup, then hold with a small margin at both corners
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
+hold_cells_begin
 repair_hold $hold_margin
-set_dont_use $hold_cells
+hold_cells_end
 detailed_placement
 check_placement
 global_connect

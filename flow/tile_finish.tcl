@@ -8,7 +8,7 @@ set_thread_count $::env(THREADS)
 define_corners SS FF
 foreach lib $::env(TILE_LIBS) { read_liberty -corner SS $lib }
 foreach lib $::env(TILE_LIBS_FF) { read_liberty -corner FF $lib }
-read_db $build/hold.odb
+read_db $build/trim.odb
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]

@@ -29,9 +29,9 @@ report_worst_slack -min -digits 1 >> $reports/hold_before.txt
 
 global_route -start_incremental
 source tools/hold_repair.tcl
-unset_dont_use $hold_cells
+hold_cells_begin
 repair_hold $signoff_hold_margin
-set_dont_use $hold_cells
+hold_cells_end
 detailed_placement
 check_placement
 global_connect
@@ -44,3 +44,4 @@ detailed_route \
 report_worst_slack -max -digits 1 > $reports/hold_after.txt
 report_worst_slack -min -digits 1 >> $reports/hold_after.txt
 write_db $build/hold.odb
+write_def $build/hold.def

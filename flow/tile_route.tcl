@@ -32,9 +32,9 @@ report_tns -digits 1 >> $reports/groute_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup
-unset_dont_use $hold_cells
+hold_cells_begin
 repair_hold $hold_margin
-set_dont_use $hold_cells
+hold_cells_end
 detailed_placement
 check_placement
 global_connect

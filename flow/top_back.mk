@@ -21,7 +21,7 @@ define top_back_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(TOP_REPORTS)/run_times.txt
 endef
 
-.PHONY: top-cts top-route top-repair top-hold top-final top-gds top-signoff check-flat check-flat-bad \
+.PHONY: top-cts top-route top-repair top-hold top-trim top-final top-gds top-signoff check-flat check-flat-bad \
     check-ir-positions check-ir-positions-bad top-image-routed top-views
 
 # Clock trees, the axi_clk delay chain and repair
@@ -82,8 +82,39 @@ $(TOP_BUILD)/7_hold3.odb: $(TOP_BUILD)/7_hold3.stamp
 	@cat $(TOP_REPORTS)/7_hold3_after.txt
 top-hold: $(TOP_BUILD)/7_hold3.odb
 
+# Hold delay taken back on the late inputs into the tiles: each corner timed in a session of
+# its own on the sign-off's extraction, the picks, then the picks placed and routed. Setup is
+# aimed at +13 ps and hold kept at +6.5 ps by the estimate (record Speed grade closure).
+TOP_TRIM_SETUP_AIM := 13
+TOP_TRIM_HOLD_AIM := 6.5
+$(TOP_BUILD)/7_hold3.def: $(TOP_BUILD)/7_hold3.odb ;
+$(TOP_BUILD)/7_trim.stamp: $(TOP_BUILD)/7_hold3.odb $(TOP_BUILD)/7_hold3_signoff_rc.spef flow/top_trim.tcl flow/trim_window.tcl \
+    flow/trim_window.py $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+	@{ echo '$(TOP_TRIM_SETUP_AIM) $(TOP_TRIM_HOLD_AIM)'; sha256sum $(filter-out top-always,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Two rounds: the second mends what the first one's estimates missed once routed
+$(TOP_BUILD)/7_trim.odb: $(TOP_BUILD)/7_trim.stamp
+	@mkdir -p $(TOP_REPORTS)
+	@for round in "7_hold3 7_trim1" "7_trim1 7_trim"; do set -- $$round; \
+	    echo "top: trim, $$1 to $$2"; \
+	    if [ $$1 != 7_hold3 ]; then \
+	        RC_DEF=$(TOP_BUILD)/$$1.def RC_SPEF=$(TOP_BUILD)/$$1_signoff_rc.spef RC_EXTRA_LEFS=$(TOP_TILE_VIEWS)/stitch_tile.lef $(RC_RUN) flow/signoff_rc.tcl \
+	            > $(TOP_BUILD)/logs/$$1_signoff_rc.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$$1_signoff_rc.log; exit 1; }; \
+	    fi; \
+	    for corner in SS FF; do \
+	        $(TOP_BACK_ENV) TRIM_MODE=measure TRIM_CORNER=$$corner TRIM_FROM=$$1 TRIM_TO=$$2 $(PNR_RUN) flow/top_trim.tcl \
+	            > $(TOP_BUILD)/logs/$$2_$$corner.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$$2_$$corner.log; exit 1; }; \
+	    done; \
+	    python3 flow/trim_window.py $(TOP_BUILD)/$$2_SS.txt $(TOP_BUILD)/$$2_FF.txt $(TOP_TRIM_SETUP_AIM) $(TOP_TRIM_HOLD_AIM) \
+	        > $(TOP_BUILD)/$$2_edits.txt 2> $(TOP_REPORTS)/$$2_picks.txt || { tail -n 5 $(TOP_REPORTS)/$$2_picks.txt; exit 1; }; \
+	    tail -n 1 $(TOP_REPORTS)/$$2_picks.txt; \
+	    $(TOP_BACK_ENV) TRIM_MODE=apply TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_EDITS=$(TOP_BUILD)/$$2_edits.txt $(PNR_RUN) flow/top_trim.tcl \
+	        > $(TOP_BUILD)/logs/$$2.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$$2.log; exit 1; }; \
+	done
+top-trim: $(TOP_BUILD)/7_trim.odb
+
 # Fill, routing check, final database and extracted timing
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_hold3.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_trim.odb flow/top_finish.tcl flow/via_resistance.tcl $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
 	$(top_stamp)
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/8_final.stamp
 	$(call top_back_stage,8_final,finish)

@@ -67,3 +67,21 @@ proc save_stage {name} {
     write_db $::top_build/$name.odb
     write_def $::top_build/$name.def
 }
+
+# Hold repair inserts LVT buffers only: a hold delay at FF is paid again at SS, 1.95 times over
+# in LVT against 2.1 to 2.6 times in RVT. The kit's delay cells stay out, since hold repair
+# also resizes port buffers, and a delay cell there drives the wire to the tile with a slow edge.
+proc hold_cells_begin {} {
+    set_dont_use {BUF*_ASAP7_75t_R}
+}
+proc hold_cells_end {} {
+    unset_dont_use {BUF*_ASAP7_75t_R}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx*}
+}
+
+# Clock gate cell of the layout (the RTL instantiates the kit's ICGx1 in RVT)
+set top_clock_gate_cell ICGx2_ASAP7_75t_L
+
+# The late inputs into the tiles whose hold delay the trim takes back where setup needs it (its
+# aims are in flow/top_back.mk)
+set trim_inputs {store_rsp_data* seg_ready* scan_in*}

@@ -29,6 +29,14 @@ detailed_placement
 set_dont_touch [get_nets $port_nets]
 estimate_parasitics -placement
 
+# Clock gates in LVT at twice the drive, as in the tile
+foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $gate swapMaster [[ord::get_db] findMaster $top_clock_gate_cell]
+    }
+}
+detailed_placement
+
 # clk trunk, taps and region roots
 build_clock_trunk
 detailed_placement
@@ -68,7 +76,9 @@ report_worst_slack -min -digits 1 >> $reports/6_cts_before_repair.txt
 # Setup, then hold with a small margin at both corners
 repair_design
 repair_timing -setup -skip_pin_swap
+hold_cells_begin
 repair_hold $hold_margin
+hold_cells_end
 detailed_placement
 optimize_mirroring
 check_placement

@@ -2,7 +2,7 @@
 
 source flow/top_back_setup.tcl
 source flow/top_clock_balance.tcl
-load_stage 7_hold3
+load_stage 7_trim
 
 # Fill
 filler_placement $fill_cells

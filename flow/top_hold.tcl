@@ -25,7 +25,9 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/7_hold$
 global_route -start_incremental
 repair_timing -setup -setup_margin $signoff_setup_margin -skip_pin_swap
 source tools/hold_repair.tcl
+hold_cells_begin
 repair_hold $signoff_hold_margin
+hold_cells_end
 detailed_placement
 global_route -end_incremental
 detailed_route {*}[routed_route_args] -verbose 0

@@ -174,6 +174,99 @@ derates charge on both sides, or a clock path shared by the reference
 register and the store-response registers. Neither was tried in this
 spin. The scan inputs into the same registers follow them.
 
+The window, second pass
+-----------------------
+
+A later spin measured each store-response path's window directly: its
+setup slack at SS plus 1.95 times its hold slack at FF (an LVT cell's delay
+at SS over its delay at FF), each corner in a session of its own on the
+sign-off's extraction rules, on the flow's final layouts. On the head of
+the first pass the tile's 320 store-response paths and 4 scan inputs had a
+window of 0.4 ps at worst (median 9.4 ps), so that no share of hold delay
+could meet setup and hold together, and the top's 2,560 had 5.3 ps (median
+22.6 ps). Two causes stood out in the paths:
+
+* Hold delay in RVT. Hold repair picked RVT buffers, which take 2.1 to 2.6
+  times their FF delay at SS (the top's ``BUFx2`` hold cells 12.8 ps at FF
+  and 33.6 ps at SS on the slow edge of the port wire), against 1.95 for
+  LVT buffers and delay cells.
+* Padding past the aim. The first hold rounds aim past the last, in steps
+  of a whole cell, so that the tile's worst setup paths met hold at FF by
+  11 to 13 ps, and the top's by 7.5 to 19 ps (median 12.8 ps).
+
+The clock part was measured too: in the tile the store responses'
+registers sit about 7.5 ps before the mean arrival at SS and 10 ps after it
+at FF, as their branch runs along the 116 um strip with more wire than the
+average, and OpenSTA takes no common path off an input delay counted from
+a reference pin (``clock reconvergence pessimism`` 0.0 on paths whose
+clocks share the root and two buffers), so that a shared clock path would
+not have widened the window.
+
+The levers of the second pass, each judged on routed tiles (4 threads) and
+the top on their views:
+
+============================================  ==========  ============  ==========
+change                                        tile worst  tile window   top window
+                                              window (ps) median (ps)   worst (ps)
+============================================  ==========  ============  ==========
+first pass head (``2d81c17``)                 0.4         9.4           5.3
+hold repair in LVT cells only, tile           1.5         8.0
+clock gates swapped to LVT ``ICGx2`` in the   2.6         14.1
+layout (tile mean insertion 214.6 -> 188.9
+ps at SS, 120.6 -> 109.8 ps at FF)
+store responses' first registers in LVT       16.6        23.5
+the same after the tree, for the first        4.1         17.2
+registers of the store responses,
+``seg_ready`` and the scan inputs
+the same, hold margin 6 ps in the first       8.7         18.2          -4.2 (1)
+rounds
+top hold repair in LVT only, delay cells                                24.6
+allowed, clock gates in LVT
+the same without delay cells                                            23.2
+============================================  ==========  ============  ==========
+
+(1) The top with RVT hold cells on the new tile. The spread from one run to
+the next is about 10 ps in the tile's worst window, with no change on its
+path, so the figures above show direction more than size.
+
+With the window wide enough at the top and close at the tile, a trim stage
+after the last hold round takes back the padding (``flow/trim_window.tcl``,
+``flow/trim_window.py``, stages ``trim`` of the tile and ``7_trim`` of the
+top). It times each corner in a session of its own on the sign-off's
+extraction, and for every late input that misses its setup aim (tile 12 ps,
+top 13 ps) or its hold aim (tile 2.5 ps, top 6.5 ps) it picks the hold
+cells to remove or to make faster or slower, towards setup above its aim by
+1.95 times the hold slack above its own. Two rounds run, since the first
+one's estimates miss once the picks are routed (standard deviation 5 ps on
+the tile's setup). Delay cells are not put on nets over 8 um, whose wire
+the tables' small load does not price: one such pick left a scan input at
+-21.5 ps.
+
+Trimmed layouts, timed as above (worst slack of every endpoint, each
+corner alone, on the sign-off's extraction rules of the flow's final
+layouts; these are not sign-off runs):
+
+==========================================  ===============  ===============  =========
+trim                                        tile setup /     top setup /      tile
+                                            hold (ps)        hold (ps)        window
+                                                                              worst
+==========================================  ===============  ===============  =========
+none (window levers above)                  -13.8 / +1.1     -4.8 / +7.3      8.7
+one round, hold aim 2.5 ps                  +2.4 / -7.0      -1.6 / +4.8      11.6
+two rounds, delay cells on long nets        -21.5 / -1.1     not run          10.7
+two rounds, faster buffers only on long     +3.5 / -7.0      +2.3 / +0.9      11.5
+nets
+two rounds, any buffer on long nets, tile   +1.4 / -1.1      +6.7 / -1.0      9.3
+hold aim 3.5 ps (the head)
+==========================================  ===============  ===============  =========
+
+The head's misses are hold at FF: 16 store-response paths in the tile at
+-1.1 ps at worst, and 4 at the top at -1.0 ps, where the trim's estimate
+of a resized cell's delay at FF was about 2 ps off. With setup met at both
+levels, the windows left (tile 9.3 ps, top 11.9 ps at worst) hold both
+checks at zero or better, but not the release's +10 ps of setup and +5 ps
+of hold together in the tile.
+
 Tried and not kept
 ------------------
 
@@ -193,4 +286,12 @@ status registers at the midpoint              register block -260 ps, reset copy
                                               ``error_seen`` -129 ps
 status registers at the midpoint and          global route overflowed in the spine
   ``error_seen`` at 165 um                    column beside tile 5
+clock gates in LVT ``ICGx1`` (not ``ICGx2``)  tile window -9.1 ps at worst, hold -5.6 ps
+setup repair on the sign-off's extraction     tile window 3.1 ps at worst, no gain
+  before the last hold round
+setup repair after the last hold round, then  tile window 4.3 ps, no gain: setup repair
+  hold repair at 2 ps                         takes out no hold cell
+delay cells in the top's hold repair          hold repair made three port buffers of
+                                              scan inputs delay cells (75.5 ps, 123 ps
+                                              edge at the tile pin), -40.2 ps
 ============================================  ==========================================
