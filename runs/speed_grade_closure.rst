@@ -267,6 +267,81 @@ levels, the windows left (tile 9.3 ps, top 11.9 ps at worst) hold both
 checks at zero or better, but not the release's +10 ps of setup and +5 ps
 of hold together in the tile.
 
+Full sign-off runs of the head (commit ``bbb5238``, layouts built in
+place, 2026-12-22, tile 17:45 to 18:02, top 18:02 to 18:31), the verdict
+lines and the timing items' lines:
+
+.. code-block:: text
+
+   stitch_tile
+   PASS lock 3 of 3 items passed,
+   PASS placement 4 of 4 items passed,
+   PASS size 2 of 2 items passed,
+   PASS design 14 of 14 items passed,
+   PASS structure 7 of 7 items passed,
+   PASS lvs 7 of 7 items passed,
+   PASS parasitics 3 of 3 items passed,
+   PASS electrical 13 of 13 items passed,
+   OPEN slack 28 of 30 items passed,
+   PASS corners 11 of 11 items passed,
+   PASS rtl 5 of 5 items passed,
+   PASS equiv 5 of 5 items passed,
+   PASS crossings 2 of 2 items passed,
+   PASS grid 7 of 7 items passed,
+   PASS routing 6 of 6 items passed,
+   PASS coverage 3 of 3 items passed,
+   PASS bench 10 of 10 items passed,
+   PASS drc 3 of 3 items passed,
+   PASS exceptions 3 of 3 items passed,
+   PASS clocks 10 of 10 items passed,
+   PASS constrained 19 of 19 items passed,
+   PASS sdc 22 of 22 items passed,
+   PASS gatesim 14 of 14 items passed,
+   PASS mutants 2 of 2 items passed,
+   PASS power 3 of 3 items passed,
+   PASS ir 2 of 2 items passed,
+   PASS goals 1 of 1 items passed,
+   OPEN record 14 of 20 items passed,
+   fail hold/func/FF: -0.001123 ns (at least 0), store_rsp_data[315] to u_router.in_data[315]$_DFF_P_/D; 16 of 21721 endpoints miss
+   setup_slack_ns=0.001392 hold_slack_ns=-0.001123 power_mw=19.903
+   SIGNOFF OPEN stitch_tile (not signed off): 26 passed; open: slack, record
+
+   stitch_top
+   PASS lock 3 of 3 items passed,
+   PASS size 2 of 2 items passed,
+   PASS structure 7 of 7 items passed,
+   PASS placement 4 of 4 items passed,
+   PASS crossings 4 of 4 items passed,
+   PASS design 14 of 14 items passed,
+   PASS equiv 6 of 6 items passed,
+   PASS grid 7 of 7 items passed,
+   PASS parasitics 3 of 3 items passed,
+   FAIL electrical 13 of 14 items passed,
+   OPEN slack 34 of 36 items passed,
+   PASS corners 11 of 11 items passed,
+   PASS rtl 6 of 6 items passed,
+   PASS coverage 3 of 3 items passed,
+   PASS bench 16 of 16 items passed,
+   PASS macros 7 of 7 items passed,
+   PASS lvs 7 of 7 items passed,
+   PASS power 4 of 4 items passed,
+   PASS routing 6 of 6 items passed,
+   PASS ir 2 of 2 items passed,
+   PASS gatesim 24 of 24 items passed,
+   PASS exceptions 3 of 3 items passed,
+   PASS clocks 16 of 16 items passed,
+   PASS constrained 19 of 19 items passed,
+   PASS sdc 23 of 23 items passed,
+   PASS mutants 2 of 2 items passed,
+   PASS drc 3 of 3 items passed,
+   OPEN levels 0 of 1 items passed,
+   PASS goals 3 of 3 items passed,
+   OPEN record 16 of 22 items passed,
+   fail pending/*: nothing fails under the pending row stitch_top:electrical: remove the row
+   fail hold/func/FF: -0.000994 ns (at least 0), store_rsp_data[1634] to u_tile_5/store_rsp_data[34]; 4 of 19100 endpoints miss
+   setup_slack_ns=0.006739 hold_slack_ns=-0.000994 power_mw=192.74
+   SIGNOFF FAIL stitch_top (not signed off): 26 passed; failed: electrical; open: slack, levels, record
+
 Tried and not kept
 ------------------
 
