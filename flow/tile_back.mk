@@ -55,11 +55,12 @@ $(TILE_BUILD)/hold.odb: $(TILE_BUILD)/hold.stamp
 	@cat $(TILE_REPORTS)/hold_before.txt $(TILE_REPORTS)/hold_after.txt
 tile-hold: $(TILE_BUILD)/hold.odb
 
-# Hold delay taken back on the late west inputs: each corner timed in a session of its own on
-# the sign-off's extraction, the picks, then the picks placed and routed. Setup is aimed at
-# +12 ps and hold kept at +3.5 ps by the estimate (record Speed grade closure).
-TILE_TRIM_SETUP_AIM := 12
-TILE_TRIM_HOLD_AIM := 3.5
+# Hold delay taken back on the late west inputs, or added where hold misses: each corner timed
+# in a session of its own on the sign-off's extraction, the picks, then the picks placed and
+# routed. The aims are the speed grade's targets, +10 ps of setup and +5 ps of hold; where a
+# path's window holds less, the picks keep both checks at +1 ps first (record Speed grade closure).
+TILE_TRIM_SETUP_AIM := 10
+TILE_TRIM_HOLD_AIM := 5
 $(TILE_BUILD)/hold.def: $(TILE_BUILD)/hold.odb ;
 $(TILE_BUILD)/hold_signoff_rc.spef: $(TILE_BUILD)/hold.def flow/signoff_rc.tcl flow/via_resistance.tcl
 	@echo "tile: sign-off extraction of the held tile"
@@ -82,7 +83,12 @@ $(TILE_BUILD)/trim.odb: $(TILE_BUILD)/trim.stamp
 	        $(TILE_BACK_ENV) TRIM_MODE=measure TRIM_CORNER=$$corner TRIM_FROM=$$1 TRIM_TO=$$2 $(PNR_RUN) flow/tile_trim.tcl \
 	            > $(TILE_BUILD)/logs/$$2_$$corner.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/$$2_$$corner.log; exit 1; }; \
 	    done; \
-	    python3 flow/trim_window.py $(TILE_BUILD)/$$2_SS.txt $(TILE_BUILD)/$$2_FF.txt $(TILE_TRIM_SETUP_AIM) $(TILE_TRIM_HOLD_AIM) \
+	    python3 flow/trim_window.py candidates $(TILE_BUILD)/$$2_SS.txt $(TILE_BUILD)/$$2_FF.txt $(TILE_TRIM_SETUP_AIM) $(TILE_TRIM_HOLD_AIM) \
+	        > $(TILE_BUILD)/$$2_candidates.txt || exit 1; \
+	    $(TILE_BACK_ENV) TRIM_MODE=check TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_CANDIDATES=$(TILE_BUILD)/$$2_candidates.txt $(PNR_RUN) flow/tile_trim.tcl \
+	        > $(TILE_BUILD)/logs/$$2_check.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/$$2_check.log; exit 1; }; \
+	    python3 flow/trim_window.py choose $(TILE_BUILD)/$$2_SS.txt $(TILE_BUILD)/$$2_FF.txt $(TILE_BUILD)/$$2_checked.txt \
+	        $(TILE_TRIM_SETUP_AIM) $(TILE_TRIM_HOLD_AIM) \
 	        > $(TILE_BUILD)/$$2_edits.txt 2> $(TILE_REPORTS)/$$2_picks.txt || { tail -n 5 $(TILE_REPORTS)/$$2_picks.txt; exit 1; }; \
 	    tail -n 1 $(TILE_REPORTS)/$$2_picks.txt; \
 	    $(TILE_BACK_ENV) TRIM_MODE=apply TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_EDITS=$(TILE_BUILD)/$$2_edits.txt $(PNR_RUN) flow/tile_trim.tcl \

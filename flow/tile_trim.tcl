@@ -1,5 +1,6 @@
-# Tile: hold delay taken back on the late west inputs (flow/trim_window.tcl)
+# Tile: hold delay taken back or added on the late west inputs (flow/trim_window.tcl)
 # TRIM_MODE measure: one corner (TRIM_CORNER) on the sign-off's extraction of stage TRIM_FROM;
+# TRIM_MODE check: the candidates in TRIM_CANDIDATES timed with both corners on that extraction;
 # TRIM_MODE apply: the picks in TRIM_EDITS, placed and routed, as stage TRIM_TO.
 source flow/tile_settings.tcl
 source flow/tile_back_settings.tcl
@@ -26,6 +27,16 @@ define_corners SS FF
 foreach lib $::env(TILE_LIBS) { read_liberty -corner SS $lib }
 foreach lib $::env(TILE_LIBS_FF) { read_liberty -corner FF $lib }
 read_db $build/$from.odb
+
+if {$::env(TRIM_MODE) eq "check"} {
+    foreach corner {SS FF} { read_spef -corner $corner $build/${from}_signoff_rc.spef }
+    set ::clock_tree_built 1
+    read_sdc $::env(TILE_SDC)
+    set_propagated_clock [all_clocks]
+    trim_check $::env(TRIM_CANDIDATES) $build/${to}_checked.txt
+    exit
+}
+
 source $platform/setRC.tcl
 set_dont_use $::env(TILE_DONT_USE)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -82,11 +82,12 @@ $(TOP_BUILD)/7_hold3.odb: $(TOP_BUILD)/7_hold3.stamp
 	@cat $(TOP_REPORTS)/7_hold3_after.txt
 top-hold: $(TOP_BUILD)/7_hold3.odb
 
-# Hold delay taken back on the late inputs into the tiles: each corner timed in a session of
-# its own on the sign-off's extraction, the picks, then the picks placed and routed. Setup is
-# aimed at +13 ps and hold kept at +6.5 ps by the estimate (record Speed grade closure).
-TOP_TRIM_SETUP_AIM := 13
-TOP_TRIM_HOLD_AIM := 6.5
+# Hold delay taken back on the late inputs into the tiles, or added where hold misses: each
+# corner timed in a session of its own on the sign-off's extraction, the picks, then the picks
+# placed and routed. The aims are the speed grade's targets, +10 ps of setup and +5 ps of hold
+# (record Speed grade closure).
+TOP_TRIM_SETUP_AIM := 10
+TOP_TRIM_HOLD_AIM := 5
 $(TOP_BUILD)/7_hold3.def: $(TOP_BUILD)/7_hold3.odb ;
 $(TOP_BUILD)/7_trim.stamp: $(TOP_BUILD)/7_hold3.odb $(TOP_BUILD)/7_hold3_signoff_rc.spef flow/top_trim.tcl flow/trim_window.tcl \
     flow/trim_window.py $(TOP_BACK_SETTINGS) $(TOP_SDC) top-always
@@ -105,7 +106,12 @@ $(TOP_BUILD)/7_trim.odb: $(TOP_BUILD)/7_trim.stamp
 	        $(TOP_BACK_ENV) TRIM_MODE=measure TRIM_CORNER=$$corner TRIM_FROM=$$1 TRIM_TO=$$2 $(PNR_RUN) flow/top_trim.tcl \
 	            > $(TOP_BUILD)/logs/$$2_$$corner.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$$2_$$corner.log; exit 1; }; \
 	    done; \
-	    python3 flow/trim_window.py $(TOP_BUILD)/$$2_SS.txt $(TOP_BUILD)/$$2_FF.txt $(TOP_TRIM_SETUP_AIM) $(TOP_TRIM_HOLD_AIM) \
+	    python3 flow/trim_window.py candidates $(TOP_BUILD)/$$2_SS.txt $(TOP_BUILD)/$$2_FF.txt $(TOP_TRIM_SETUP_AIM) $(TOP_TRIM_HOLD_AIM) \
+	        > $(TOP_BUILD)/$$2_candidates.txt || exit 1; \
+	    $(TOP_BACK_ENV) TRIM_MODE=check TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_CANDIDATES=$(TOP_BUILD)/$$2_candidates.txt $(PNR_RUN) flow/top_trim.tcl \
+	        > $(TOP_BUILD)/logs/$$2_check.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$$2_check.log; exit 1; }; \
+	    python3 flow/trim_window.py choose $(TOP_BUILD)/$$2_SS.txt $(TOP_BUILD)/$$2_FF.txt $(TOP_BUILD)/$$2_checked.txt \
+	        $(TOP_TRIM_SETUP_AIM) $(TOP_TRIM_HOLD_AIM) \
 	        > $(TOP_BUILD)/$$2_edits.txt 2> $(TOP_REPORTS)/$$2_picks.txt || { tail -n 5 $(TOP_REPORTS)/$$2_picks.txt; exit 1; }; \
 	    tail -n 1 $(TOP_REPORTS)/$$2_picks.txt; \
 	    $(TOP_BACK_ENV) TRIM_MODE=apply TRIM_FROM=$$1 TRIM_TO=$$2 TRIM_EDITS=$(TOP_BUILD)/$$2_edits.txt $(PNR_RUN) flow/top_trim.tcl \

@@ -7,9 +7,17 @@
 # flow/trim_window.py pick for each such path the cells to remove or to make faster, and applies
 # the picks to the routed layout (trim_apply).
 
+# Cells that a trim may make of a path's buffers: LVT only (record Speed grade closure)
+set trim_targets {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
 # One line per input port of the patterns: its worst path's slack, and each buffer on the path
-# with its delay, its cell and whether it drives this path alone
+# with its delay, its cell and whether it drives this path alone. For each buffer that drives
+# this path alone, the path's slack is timed again with the cell made each of trim_targets in
+# turn ('alt' lines: the change of slack, ps), so that the picks count the cell's new load on
+# the cell before it and its new edge into the cell after it.
 proc trim_measure {patterns delay out_file} {
+    global trim_targets
     set block [ord::get_db_block]
     set out [open $out_file w]
     foreach port [get_ports $patterns] {
@@ -18,7 +26,9 @@ proc trim_measure {patterns delay out_file} {
         if {$path eq ""} continue
         set name [get_full_name $port]
         puts $out "bit $name [format %.2f [get_property $path slack]]"
+        set slack [get_property $path slack]
         set previous ""
+        set trials {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
@@ -50,11 +60,24 @@ proc trim_measure {patterns delay out_file} {
                             set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + \
                                 ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
                             puts $out "cell $name $inst_name $master [format %.2f [expr {$arrival - $last_arrival}]] $loads $at_port [format %.1f $span]"
+                            if {$loads == 1} { lappend trials [list $inst_name $master] }
                         }
                     }
                 }
             }
             set previous [list $pin_name $arrival]
+        }
+        foreach trial $trials {
+            lassign $trial inst_name master
+            set inst [get_cells $inst_name]
+            foreach target $trim_targets {
+                if {$target eq $master} continue
+                replace_cell $inst [get_lib_cells */$target]
+                set again [find_timing_paths -from $port -path_delay $delay]
+                replace_cell $inst [get_lib_cells */$master]
+                if {$again eq ""} { error "trim: no path from $name with $inst_name as $target" }
+                puts $out "alt $name $inst_name $target [format %.2f [expr {[get_property $again slack] - $slack}]]"
+            }
         }
     }
     close $out
@@ -98,4 +121,47 @@ proc trim_apply {edits_file} {
     }
     close $in
     return [list $removed $resized]
+}
+
+# Times each candidate of trim_window.py exactly, with both corners loaded (SS for setup, FF for
+# hold): lines 'cand PORT INDEX INST:CELL,...' in, lines 'base PORT SETUP HOLD' and
+# 'combo PORT INDEX SETUP HOLD' (slack, ps) out. Each candidate's cells are put back after it.
+proc trim_check {cands_file out_file} {
+    set in [open $cands_file]
+    set order {}
+    set cands {}
+    foreach line [split [read $in] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign $line word port index changes
+        if {$word ne "cand" || $changes eq ""} { error "trim: candidate line not understood: $line" }
+        if {![dict exists $cands $port]} { lappend order $port }
+        dict lappend cands $port [list $index [split $changes ,]]
+    }
+    close $in
+    set out [open $out_file w]
+    foreach port $order {
+        set pin [get_ports $port]
+        puts $out "base $port [join [trim_slacks $pin]]"
+        foreach cand [dict get $cands $port] {
+            lassign $cand index changes
+            set undo {}
+            foreach change $changes {
+                lassign [split $change :] inst_name master
+                set inst [get_cells $inst_name]
+                lappend undo [list $inst [get_property $inst ref_name]]
+                replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            }
+            puts $out "combo $port $index [join [trim_slacks $pin]]"
+            foreach item $undo { replace_cell [lindex $item 0] [lindex [get_lib_cells */[lindex $item 1]] 0] }
+        }
+    }
+    close $out
+}
+
+# Setup slack at SS and hold slack at FF of a port's worst paths (ps)
+proc trim_slacks {port} {
+    set slow [find_timing_paths -from $port -path_delay max -corner SS]
+    set fast [find_timing_paths -from $port -path_delay min -corner FF]
+    if {$slow eq "" || $fast eq ""} { error "trim: no path from [get_full_name $port]" }
+    list [format %.2f [get_property $slow slack]] [format %.2f [get_property $fast slack]]
 }
