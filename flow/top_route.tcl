@@ -35,13 +35,43 @@ detailed_route \
     -verbose 1
 
 # A short or two that the rounds leave is mended in place, before extraction refuses the layout.
-# Where that fails, the nets at the markers lose their wires and are routed again.
+# Where that fails, the nets at the markers lose their wires and are routed again; from the
+# second attempt on, so do the nets with a pin within 5 um of a marker, since the shorts that
+# stay sit where neighbouring tile pins' wires leave them no room.
+proc nets_near_markers {report margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $report]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
+    close $file
+    set names {}
+    foreach {all x0 y0 x1 y1} $boxes {
+        set wx0 [expr {round(($x0 - $margin) * $dbu)}]
+        set wy0 [expr {round(($y0 - $margin) * $dbu)}]
+        set wx1 [expr {round(($x1 + $margin) * $dbu)}]
+        set wy1 [expr {round(($y1 + $margin) * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $wx0 || [$box xMin] > $wx1 || [$box yMax] < $wy0 || [$box yMin] > $wy1} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                set pin [$iterm getBBox]
+                if {[$pin xMax] < $wx0 || [$pin xMin] > $wx1 || [$pin yMax] < $wy0 || [$pin yMin] > $wy1} continue
+                lappend names net:[$net getName]
+            }
+        }
+    }
+    return $names
+}
 set markers [mend_route_markers]
-for {set attempt 1} {$markers && $attempt <= 2} {incr attempt} {
+for {set attempt 1} {$markers && $attempt <= 3} {incr attempt} {
     detailed_route -check_only -output_drc $reports/7_route_markers_$attempt.rpt
     set file [open $reports/7_route_markers_$attempt.rpt]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    set names [regexp -all -inline {net:\S+} [read $file]]
     close $file
+    if {$attempt > 1} { lappend names {*}[nets_near_markers $reports/7_route_markers_$attempt.rpt 5.0] }
+    set names [lsort -unique $names]
     set block [ord::get_db_block]
     global_route -start_incremental
     foreach name $names {
