@@ -18,8 +18,16 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/7_groute
 # 150 ps later than extraction does, and timing repair on them added some
 # 10,000 hold buffers on the tiles' port paths that cost setup once extracted,
 # so timing is repaired after detailed routing instead.
+# scan_en and test_mode are constant in the functional constraints, which leaves their trees
+# (built after placement) without a slew here; on routed wires the sign-off read 354 ps against
+# 320 on the scan enable's tree in both modes. Their constants are lifted for this repair, as
+# at placement.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement
 global_connect
