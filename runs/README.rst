@@ -68,6 +68,12 @@ tile   2026-12-22  05:29  f10c10a       finished (16)            -31.1     -221 
 top    2026-12-22  05:35  f10c10a       repaired (16)            -48.6     --        --     not recorded  --   not recorded  U
 tile   2026-12-22  06:39  2d81c17       routed, sign-off (17)    -11.6     -581      -0.5   2             0    5,984         U
 top    2026-12-22  07:00  2d81c17       routed, sign-off (17)    -26.3     -13,480   +7.3   33            0    94,951 (5)    U
+tile   2026-12-22  17:45  bbb5238       routed, sign-off (18)    +1.4      0         -1.1   not recorded  0    not recorded  U
+top    2026-12-22  18:02  bbb5238       routed, sign-off (18)    +6.7      0         -1.0   not recorded  0    not recorded  U
+tile   2026-12-22  19:54  c0d1de1       routed, sign-off PASS    +3.7      0         +1.2   1             0    5,891         U
+top    2026-12-22  20:29  57c4904       routed, sign-off (19)    --        --        --     37 (4)        --   not recorded  U
+tile   2026-12-22  21:10  c0d1de1       routed, sign-off PASS    +3.7      0         +1.2   1             0    5,891         U
+top    2026-12-22  21:10  1ee683c       routed, sign-off PASS    +10.2     0         +4.2   37 (4)        0    95,040 (5)    U
 =====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -121,7 +127,18 @@ report's on the sign-off's extraction rules at SS (``flow/signoff_rc.tcl``)
 and TNS and hold the flow's own report of the stage. The commit is the
 one that took in the run's change. (17) The head's full sign-off runs at
 833 ps, ``SIGNOFF FAIL`` on the items of ``signoff/pending``; TNS is the
-sign-off's total over the failing endpoints.
+sign-off's total over the failing endpoints. (18) Full sign-off runs of the
+layouts built in place, after the first trim stage: ``SIGNOFF OPEN`` on
+slack (hold) and record in the tile, and at the top also on levels, with
+``electrical`` failing on a pending row that no longer applied; the build
+folder of those layouts was lost with the machine, so overflow and area
+were not recorded.
+(19) Stopped after ``electrical`` failed on 25 pins of the scan enable's
+tree (354 ps against 320 ps at SS); ``slack`` had passed. The 21:10 tile
+run repeated the 19:54 one on the same layout, with ``--record``, since
+the first run's record had been lost from the working copy; both 21:10
+runs wrote ``runs/signoff.csv``. Area is the sign-off's ``cell_area_um2``
+for the tile and the flow's final report for the top.
 
 Records:
 
