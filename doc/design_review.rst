@@ -512,8 +512,10 @@ The grade is not closed yet, and the last column says what the head shows
        own hold check at FF times them against a minimum delay of 0 ps at
        the pin, and the top's times the lag through the tile's views. The
        hold contract at the ports stays 0 ps.
-     - Top sign-off ``slack`` hold at FF; ``make check-flat`` at FF; the
-       derivation in the specification.
+     - Top sign-off ``slack`` hold at FF (+4.2 ps in the release run of
+       ``51c71e1``); ``make check-flat`` at FF (+4.1 ps); the derivation
+       in the specification. Both are short of the grade's +5 ps (README,
+       section Release 1.3).
    * - S2
      - high
      - The port paths are not registered at their pins. At 833 ps the
@@ -528,8 +530,11 @@ The grade is not closed yet, and the last column says what the head shows
        strip along the west edge. Measure-first and closure tables by
        port group.
      - Records Speed grade, measure first and Speed grade closure; tile
-       and top sign-off ``slack`` at SS; flat setup at SS. The store
-       responses still miss (listed).
+       and top sign-off ``slack`` at SS (+3.7 and +10.2 ps in the release
+       run of ``51c71e1``); flat setup at SS (+8.0 ps). The store responses
+       meet setup and hold at both levels, but their window in the tile
+       cannot hold the grade's +10 ps of setup and +5 ps of hold together
+       (listed).
    * - S3
      - medium
      - The readies are gated by the domain's synchronised reset, and a path
@@ -539,8 +544,9 @@ The grade is not closed yet, and the last column says what the head shows
        west port strip, and the readies are gated by that copy. The reset
        copies to their loads are a group of the measure-first table.
      - Measure-first table (reset copies fail only into the tiles' spine
-       and credit pins, 14 endpoints at release 1.2's layout, and none at
-       the head); top sign-off ``slack`` at SS.
+       and credit pins, 14 endpoints at release 1.2's layout, and none on
+       the layouts of ``2d81c17``); top sign-off ``slack`` at SS, which
+       passes at every endpoint in the release run of ``51c71e1``.
    * - S4
      - medium
      - The credit loops have no fallback: a four-cycle loop at
@@ -551,7 +557,7 @@ The grade is not closed yet, and the last column says what the head shows
        worked out from registered state (Specification, section Flow
        control). The return path stays exactly 6 cycles.
      - Measure-first table, group credit paths (-105.3 ps at release 1.2,
-       +74.6 ps on the head's tile); the bench's run at ``STITCH_DEPTH`` 2
+       +74.6 ps on the tile of ``2d81c17``); the bench's run at ``STITCH_DEPTH`` 2
        (667 per mille) and its ``latency`` run.
    * - S5
      - low

@@ -429,7 +429,7 @@ Speed grade at 1.2 GHz
 ----------------------
 
 Release 1.3 is a speed grade of the same design for cores that run at
-1.2 GHz, and it is not signed off yet (README, section Status). It keeps
+1.2 GHz, signed off at commit ``51c71e1`` (README, section Status). It keeps
 the function and the cycle behaviour at every port, the ports, the pin
 order, sides, layers and lane bands, the tile outline, the top die, the
 channels and the bump map, so a chip that places release 1.2 takes it
@@ -450,16 +450,54 @@ without a floorplan change. For the chip it changes these:
   budgets), and so does the hold contract at the ports, a minimum delay of
   0 ps on every port group.
 
-Every view is new at the sign-off of the grade. Its insertion delays and
-power at SS, TT and FF will be given here then. On the head's layouts
-(commit ``2d81c17``) ``make lef-compare`` against release 1.2's release
-run finds the tile's abstract unchanged (97.092 x 116.100 um and all
-1,600 pins, with their directions, layers and shapes), and the top's
+Every view of both levels is new in this grade (GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF and SDC), built by ``make handoff`` from the
+release layouts; each Liberty view is written in a session of its own
+corner. ``make lef-compare`` against release 1.2's views, rebuilt at
+``d5c44c3``, finds the tile's abstract unchanged (97.092 x 116.100 um and
+all 1,600 pins, with their directions, layers and shapes), and the top's
 outline and 6,214 of its 6,218 pins unchanged. Four test pins on the east
 edge, ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]`` and
 ``scan_in[34]``, stand where the top's own scan chains split, and they
-move by 0.3 to 3.5 um. Power on those layouts is 153.6, 191.7 and
-246.6 mW at SS, TT and FF.
+move by 0.5 to 3.1 um.
+
+Clock insertion of the release layouts, measured as in section Clock
+insertion delay (one OpenROAD session per corner and level, the release
+layout, the sign-off's extraction of the corner, ``func`` constraints,
+propagated clocks; minimum and maximum from ``report_clock_latency
+-include_internal_latency``, so with the derates, and the means the
+sign-off's ``clock_arrival`` figures):
+
+======  ================  ================  ================  ================
+corner  ``clk`` min /     ``axi_clk`` min   tile pins,        in the tile,
+        max / mean        / max / mean      earliest to       min / max /
+                                            latest            mean
+======  ================  ================  ================  ================
+SS      389.1 / 509.8 /   424.9 / 483.1 /   234.6 to 285.9    163.8 / 220.4 /
+        450.8             454.2                               191.6
+TT      297.7 / 388.0 /   312.6 / 354.8 /   183.6 to 226.1    118.3 / 162.6 /
+        344.2             334.0                               139.3
+FF      246.6 / 319.7 /   246.0 / 279.1 /   155.3 to 192.5    93.3 / 133.9 /
+        284.3             262.9                               110.8
+======  ================  ================  ================  ================
+
+All figures are in ps, for the rising edge. The ``clk`` minimum is at
+tile 6's pin with the tile's internal latency, and the maximum at a spine
+link register of link 1. The earliest tile pin is tile 6's at every
+corner and the latest tile 1's. The top's ``clk`` mean at SS is 153 ps
+below release 1.2's 603.8 ps, and the tile's 61 ps below 253.0 ps.
+
+Power of the whole block at the peak workload, from the release layouts
+(``make top-power-corners`` and the sign-off's TT figure): 154.0 mW at SS,
+191.63 mW at TT and 247.0 mW at FF, of which each tile takes 16.0, 19.92
+and 25.7 mW. The drop at 1.25 times the TT peak is at most 1.971% at the
+worst tile position (tile 0, VSS), against 3%, with the bump map of
+release 1.2 (Grid note).
+
+The hold contract at the ports stays a minimum delay of 0 ps on every
+port group. The tile's west inputs keep a minimum of 0 ps and its east
+inputs 25 ps, derived again for the LVT cells of this grade (design review
+S1).
 
 Release history
 ---------------

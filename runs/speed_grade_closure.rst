@@ -342,6 +342,89 @@ lines and the timing items' lines:
    setup_slack_ns=0.006739 hold_slack_ns=-0.000994 power_mw=192.74
    SIGNOFF FAIL stitch_top (not signed off): 26 passed; failed: electrical; open: slack, levels, record
 
+The window, third pass
+----------------------
+
+The misses of ``bbb5238`` came from the trim's picks, not from the
+windows. On the tile's worst paths (``store_rsp_data[315]`` and its
+neighbours: setup +13.6 ps, hold -1.5 ps on the layouts of that commit
+rebuilt on this machine) the trim had made an ``HB3xp67`` hold cell an
+``HB2xp67`` and accepted an estimated -0.5 ps of hold, because its score
+weighed the two shortfalls alike and the cells at hand move hold in steps
+of about 7 ps. At the top, the four misses sat behind hold cells on
+105 um nets, whose new delay the tables' small load priced 3 to 8 ps
+wrong. Commit ``c0d1de1`` changed the trim:
+
+* ``trim_measure`` times each buffer of a late input's path as each LVT
+  target cell in turn (``alt`` lines), so a change counts its load on the
+  cell before it and its edge into the cell after it;
+* ``trim_window.py candidates`` lists the 30 best combinations of each
+  path by the summed changes, ``trim_check`` times every one of them with
+  its cells in place (both corners loaded; the changes are taken from the
+  port's own timing in the same session), and ``trim_window.py choose``
+  picks by those timings;
+* the pick first keeps setup and hold at +1 ps at least, and then
+  balances them against the speed grade's aims, +10 ps of setup and +5 ps
+  of hold at both levels (were 12 / 3.5 ps in the tile, 13 / 6.5 ps at the
+  top);
+* delay cells may go at a port whose net is short, and cells are only
+  resized, not removed, since a removal cannot be timed in place.
+
+On the tile's 8,385 candidates of one trim, the summed changes were off
+the timed ones by a standard deviation of 3.0 ps in setup (-17.4 to
++12.5 ps) and 1.2 ps in hold (-4.5 to +7.8 ps). Late inputs of the flow's
+final layouts, each corner alone on the sign-off's extraction rules:
+
+==============================================  ===============  ===============  ===========
+layout                                          tile setup /     top setup /      windows
+                                                hold (ps)        hold (ps)        worst, tile
+                                                                                  / top (ps)
+==============================================  ===============  ===============  ===========
+``bbb5238``, rebuilt on this machine            +2.6 / -1.5      +6.6 / -0.2      10.2 / 13.2
+timed candidates (``c0d1de1``, ``57c4904``)     +1.9 / +1.4      +5.6 / +6.2      9.6 / 24.6
+the same with the scan enable's tree repaired   +1.9 / +1.4      +8.6 / +4.4      9.6 / 22.1
+at the top (``1ee683c``)
+==============================================  ===============  ===============  ===========
+
+The top's windows widened because the new trim no longer takes a path's
+hold to its aim in whole cells. Two more changes were needed to route and
+sign off the top on the new tile views. Its detailed route left one M7
+short between two nets into neighbouring east pins of tile 2 after two
+reroutes of those nets; a third attempt that also reroutes the nets with
+a pin within 5 um of the marker (263 nets) closed it (``57c4904``). Its
+first full sign-off then failed ``electrical`` on 25 pins of the scan
+enable's tree, up to 354 ps against 320 ps at SS in both modes: the
+functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the
+repair at global route saw no slew on those trees. Lifting the constants
+for that repair, as at placement, gave the same 353 ps in the global-route
+estimate, and the repair put in 13 buffers (``1ee683c``).
+
+Full sign-off runs of these layouts, in place, each with ``--record``
+(2026-12-22, tile 21:10 to 22:08 on the layout of ``c0d1de1``, which an
+earlier run at 19:54 had passed the same way; top 21:10 to 22:10 on the
+layout of ``1ee683c``):
+
+.. code-block:: text
+
+   stitch_tile
+   figures: ... power_mw=19.916 period_ns=0.833 setup_slack_ns=0.003657 hold_slack_ns=0.001155 timed_endpoints=44880
+   SIGNOFF PASS stitch_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+   stitch_top
+   figures: ... power_mw=191.63 period_ns=0.833 setup_slack_ns=0.010169 hold_slack_ns=0.004159 timed_endpoints=44076
+   SIGNOFF PASS stitch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-flat`` on the same layouts: setup +8.0 ps at SS (-2.2 ps
+against the top alone), hold +4.1 ps at FF (-0.1 ps), ``FLAT PASS``.
+
+What limits the release's targets here: the tile's store responses have a
+window (setup plus 1.95 times hold) of 9.6 ps at worst, where +10 ps of
+setup and +5 ps of hold need 19.75 ps, so the trim holds both at +1 ps and
+splits the rest (tile setup +3.7 ps, hold +1.2 ps). At the top the window
+is 22.1 ps at worst, and setup met its +10 ps while hold came out at
++4.2 ps, 0.8 ps short of +5, on paths that the routing of the second
+round's picks moved after they were timed.
+
 Tried and not kept
 ------------------
 
