@@ -1,6 +1,7 @@
 // Cells that the Liberty files give no function for
 
-// Integrated clock gate: the enable is latched while CLK is low
+// Integrated clock gates (x1, and x2 that the layout puts in their place): the enable is
+// latched while CLK is low
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
   reg enabled;
   always @(CLK or ENA or SE)
@@ -18,6 +19,30 @@ module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 
 module ICGx1_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx2_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx2_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+
+module ICGx2_ASAP7_75t_SL (input CLK, input ENA, input SE, output GCLK);
   reg enabled;
   always @(CLK or ENA or SE)
     if (!CLK)
