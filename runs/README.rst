@@ -74,6 +74,8 @@ tile   2026-12-22  19:54  c0d1de1       routed, sign-off PASS    +3.7      0    
 top    2026-12-22  20:29  57c4904       routed, sign-off (19)    --        --        --     37 (4)        --   not recorded  U
 tile   2026-12-22  21:10  c0d1de1       routed, sign-off PASS    +3.7      0         +1.2   1             0    5,891         U
 top    2026-12-22  21:10  1ee683c       routed, sign-off PASS    +10.2     0         +4.2   37 (4)        0    95,040 (5)    U
+tile   2026-12-22  22:53  51c71e1       clean make signoff PASS  +3.7      0         +1.2   1             0    5,891         H
+top    2026-12-22  23:39  51c71e1       clean make signoff PASS  +10.2     0         +4.2   37 (4)        0    95,040 (5)    H
 =====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -118,7 +120,8 @@ with ``--record``, and the flat check failed on both of those top layouts
 (-8.3 ps, then -0.5 ps of hold at FF). The 02:21 top run, after the last
 hold round at FF alone, recorded its figures with ``--record`` too, and
 the flat check passed on its layout (+7.1 ps of hold at FF). The 02:37 and
-03:00 rows are release 1.2's run from a clean checkout (run 8 of record H).
+03:00 rows are release 1.2's run from a clean checkout (run 8 of record H). The 22:53 and 23:39
+rows of 2026-12-22 are release 1.3's (run 9 of record H).
 
 (15) Release 1.2's signed-off layouts timed at the speed grade's periods on
 the sign-off's extraction, with the path-class report. (16) A flow run of

@@ -313,3 +313,74 @@ The top's sign-off left two mutants of its default draw alive (19 and 25,
 strength: mutant survivors traces under other numbers on release 1.1's
 RTL. Not run here: DRC beyond the windows drawn, and the checks that no
 tool here makes (dynamic drop, electromigration, antennas, device LVS).
+
+Run 9, release 1.3
+------------------
+
+Run 9 ran on a fresh clone of ``51c71e1`` beside the project's own folder,
+with an empty build folder, an empty ``HOME`` and ``SIGNOFF_JOBS=14`` on
+the command line, on 2026-12-22 from 22:12 to 23:40 (88 minutes, with a
+continuous-integration run from another clone beside it for 25 minutes).
+Both levels' sign-off passed with ``--release``, the tile's at 22:53 and
+the top's at 23:39::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stitch_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    ...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... power_mw=191.63 period_ns=0.833 setup_slack_ns=0.010169 hold_slack_ns=0.004159 ...
+    SIGNOFF PASS stitch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+and the tile's figures were setup +3.657 ps, hold +1.155 ps and
+19.916 mW. The first own check that followed, the scan flush of the tile,
+stopped on ``ICGx2_ASAP7_75t_L``: the layouts put that clock gate in
+place of synthesis's ``ICGx1_ASAP7_75t_R``, the kit's Liberty gives clock
+gates no function, and ``tests/scan/cell_models.v`` had models of the x1
+gates only, so ``make`` exited 2. Commit ``56c9fe0`` added the x2 models
+and changed nothing that the layouts read. The clone was fast-forwarded
+to it, and the rest of the ``signoff`` recipe (the checks and their bad
+cases, the floorplan checks, the power sources, the power reports, the
+clock and cell reports and ``handoff``) ran in it from 23:41 to 23:45 and
+exited 0. It printed::
+
+    SCAN PASS: 4 chains over 2818 shift cycles
+    SCAN PASS: 36 chains over 2818 shift cycles
+    XPROP PASS: control outputs known at 85 edges after reset
+    pass  stitch_tile: 0 of 29456 cells SLVT (0.0%, limit 35%)
+    pass  stitch_top: 0 of 30575 cells SLVT (0.0%, limit 35%)
+    setup: flat 0.0080 ns against 0.0102 ns alone, -2.2 ps
+    hold: flat 0.0041 ns against 0.0042 ns alone, -0.1 ps
+    FLAT PASS
+    worst position 1.971% against 3%
+    IR PASS
+    pass  tile: 19.9158 mW within 1% of the sign-off's 19.9163 mW, every instance in one class
+    pass  top: 191.6279 mW within 1% of the sign-off's 191.6335 mW, every instance in one class
+    pass  top: 154.0098 mW at SS, every instance in one class
+    pass  top: 246.9804 mW at FF, every instance in one class
+    SS: skew 24.1 ps late, 21.9 ps early, derated spread 56.8 ps, insertion 185.7 to 209.8 ps
+    pass  every one of 8794 repair cells in exactly one group
+
+and each bad case failed as it must. The DEFs and GDS of both levels came
+out byte for byte the same as those of the in-place builds whose sign-off
+runs wrote ``runs/signoff.csv`` (``md5sum``), so the pictures in ``runs/``
+are of the release layouts. The whole recipe was not run again in one
+piece after ``56c9fe0``.
+
+===============================  ================  ================
+figure                           run 8 (1.2)       run 9 (1.3)
+===============================  ================  ================
+period of ``clk``                1.0 ns            0.833 ns
+setup, tile / top (SS)           +25.8 / +23.4 ps  +3.7 / +10.2 ps
+hold, tile / top (FF)            +6.4 / +7.0 ps    +1.2 / +4.2 ps
+flat timing, setup / hold        +19.8 / +7.1 ps   +8.0 / +4.1 ps
+power at the peak workload (TT)  152.5 mW          191.6 mW
+drop, worst tile position        1.583%            1.971%
+tile utilisation, routed         54.1%             53.4%
+placed cells, a tile / the top   28,820 / 29,537   29,456 / 30,575
+===============================  ================  ================
+
+Not run here: DRC beyond the windows drawn, and the checks that no tool
+here makes (dynamic drop, electromigration, antennas, device LVS).

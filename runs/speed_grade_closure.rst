@@ -205,25 +205,25 @@ not have widened the window.
 The levers of the second pass, each judged on routed tiles (4 threads) and
 the top on their views:
 
-============================================  ==========  ============  ==========
-change                                        tile worst  tile window   top window
-                                              window (ps) median (ps)   worst (ps)
-============================================  ==========  ============  ==========
-first pass head (``2d81c17``)                 0.4         9.4           5.3
-hold repair in LVT cells only, tile           1.5         8.0
-clock gates swapped to LVT ``ICGx2`` in the   2.6         14.1
+============================================  ===========  ============  ==========
+change                                        tile worst   tile window   top window
+                                              window (ps)  median (ps)   worst (ps)
+============================================  ===========  ============  ==========
+first pass head (``2d81c17``)                 0.4          9.4           5.3
+hold repair in LVT cells only, tile           1.5          8.0
+clock gates swapped to LVT ``ICGx2`` in the   2.6          14.1
 layout (tile mean insertion 214.6 -> 188.9
 ps at SS, 120.6 -> 109.8 ps at FF)
-store responses' first registers in LVT       16.6        23.5
-the same after the tree, for the first        4.1         17.2
+store responses' first registers in LVT       16.6         23.5
+the same after the tree, for the first        4.1          17.2
 registers of the store responses,
 ``seg_ready`` and the scan inputs
-the same, hold margin 6 ps in the first       8.7         18.2          -4.2 (1)
+the same, hold margin 6 ps in the first       8.7          18.2          -4.2 (1)
 rounds
-top hold repair in LVT only, delay cells                                24.6
+top hold repair in LVT only, delay cells                                 24.6
 allowed, clock gates in LVT
-the same without delay cells                                            23.2
-============================================  ==========  ============  ==========
+the same without delay cells                                             23.2
+============================================  ===========  ============  ==========
 
 (1) The top with RVT hold cells on the new tile. The spread from one run to
 the next is about 10 ps in the tile's worst window, with no change on its
