@@ -852,9 +852,9 @@ give no hold contract beyond it (Integration notes, section Port timing).
 A west input therefore carries the hold delay that on-chip variation over
 the whole tree asks for, about 40 ps at FF, at the tile and at the top,
 and that delay takes about twice as long at SS. It is the largest part of
-the shortfall that the west inputs still show (record Speed grade
-closure), and the tile's hold repair uses LVT delay cells, which take 1.8
-to 1.9 times their FF delay at SS against 2.0 to 2.1 in RVT.
+what the west inputs' window costs (record Speed grade closure), and the
+hold repair of both levels uses LVT cells only, which take 1.8 to 1.9
+times their FF delay at SS against 2.0 to 2.1 in RVT.
 
 Late west inputs
 ~~~~~~~~~~~~~~~~
@@ -912,7 +912,13 @@ The short paths from these pins get hold buffers at FF, which take their
 setup slack at SS down to a few picoseconds, so ``seg_ready`` keeps less
 room than its one gate suggests. ``store_rsp_data`` goes from its port
 buffer straight into the store input register, so the RTL has nothing left
-to take out of that path, and it still misses.
+to take out of that path. The layout closes it: after the last hold round
+a trim stage at each level times every candidate change of the path's
+buffers at both corners and keeps setup and hold at +1 ps at least before
+it balances them (record Speed grade closure). In release 1.3 the tile's
+worst store response has +1.2 ps of hold at FF and its worst late input
++3.7 ps of setup at SS; their window cannot hold the grade's +10 ps of
+setup and +5 ps of hold together.
 
 Peak workload
 -------------
