@@ -46,7 +46,11 @@ puts "port registers in the west strip: [llength [lsort -unique $port_registers]
 # Placement
 # The target density sits just above the tile's utilisation, so that cells spread over the
 # whole core. At 0.64 the middle was packed and the corners left empty.
-global_placement -timing_driven -density [expr {$utilisation + 0.02}]
+# The placer's timing-driven repair passes are not kept (as at the top): at 833 ps they left
+# 2,152 buffers in the tile, and the repairs after placement, which buffer only the paths that
+# still fail, gave the tile +8.3 ps of sign-off setup and +3.5 ps of hold against +3.7 and +1.2
+# (record Speed grade closure, section The window, fourth pass).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density [expr {$utilisation + 0.02}]
 
 # Electrical repair
 estimate_parasitics -placement
