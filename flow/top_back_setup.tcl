@@ -43,6 +43,9 @@ set setup_margin 0
 set hold_margin 8
 set signoff_setup_margin 25
 set signoff_hold_margin 7
+# The last hold round times FF alone, as the sign-off does, and keeps 1 ps: at 7 it padded late
+# inputs that read +6.95 ps with a whole buffer (-9.4 ps of setup at SS, +5.2 ps of hold)
+set fast_hold_margin 6
 
 # Fill, widest first, in both flavours, since a filler must match the implant of its row
 set fill_cells {}

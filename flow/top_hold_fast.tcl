@@ -22,7 +22,7 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/7_hold3
 global_route -start_incremental
 source tools/hold_repair.tcl
 hold_cells_begin
-repair_hold $signoff_hold_margin
+repair_hold $fast_hold_margin
 hold_cells_end
 detailed_placement
 global_route -end_incremental

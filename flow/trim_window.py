@@ -20,8 +20,15 @@ timings, each taken as a change from the port's own timing in the same session:
 
 Only cells that drive this one path are touched, and delay cells go only on nets of at most
 SHORT_NET_UM, whose edge they would slow.
+
+3. where the best timed combination still leaves setup under its aim, a hold cell of the path
+   (an earlier round's 'hold' buffer, not at a port) may be removed instead, by an estimate:
+   setup gains the cell's delay at SS and hold loses its delay at FF. A removal cannot be timed
+   in place, so it is taken only if hold keeps REMOVE_GUARD ps above its aim on that estimate,
+   and then only the hold cell with the smallest delay at FF. The next round times the result.
 """
 import itertools
+import re
 import sys
 
 RATIO = 1.95
@@ -32,6 +39,10 @@ SHORT_NET_UM = 8.0
 BUFFERS = ("BUFx",)
 # Combinations of each port timed again
 CANDIDATES = 30
+# Hold above its aim that a removal must leave on its estimate (ps): three times the standard
+# deviation of the summed estimates' error in hold on the tile's 8,385 timed candidates
+REMOVE_GUARD = 3.6
+HOLD_CELL = re.compile(r"^hold[0-9]+$")
 
 
 def read(path):
@@ -106,6 +117,20 @@ def ranked(port, s, h, slow, fast, setup_aim, hold_aim):
     return result
 
 
+def removable(port, slow, fast, h, hold_aim):
+    """The hold cell of the port's path whose removal leaves the most hold, if it leaves enough."""
+    best = None
+    for inst, (_, s_delay, loads, at_port, _) in slow[1].get(port, {}).items():
+        if not HOLD_CELL.match(inst) or loads != 1 or at_port or inst not in fast[1].get(port, {}):
+            continue
+        f_delay = fast[1][port][inst][1]
+        if h - f_delay < hold_aim + REMOVE_GUARD:
+            continue
+        if best is None or f_delay < best[2]:
+            best = (inst, s_delay, f_delay)
+    return best
+
+
 def main():
     if len(sys.argv) == 6 and sys.argv[1] == "candidates":
         mode, checked_file = "candidates", None
@@ -142,6 +167,15 @@ def main():
             # a change must gain more than the timing's rounding
             if value[0] > best[0][0] + 0.01 or (value[0] >= best[0][0] - 0.01 and value[1] > best[0][1] + 0.01):
                 best = (value, s_new, h_new, changes)
+        if best[1] < setup_aim:
+            removal = removable(port, slow, fast, h, hold_aim)
+            if removal:
+                inst, s_delay, f_delay = removal
+                touched += 1
+                picks.append(f"remove {inst}")
+                print(f"{port}: setup {s:+.1f} -> {s + s_delay:+.1f} ps, hold {h:+.1f} -> {h - f_delay:+.1f} ps "
+                      f"(estimated, {inst} removed)", file=sys.stderr)
+                continue
         if best[3]:
             touched += 1
             picks += [f"resize {inst} {cell}" for inst, cell in best[3]]
