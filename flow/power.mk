@@ -89,3 +89,15 @@ top-power-corners: tile-power-corners $(POWER_TOP_BUILD)/final.def flow/report_p
 	    REPORT_TILE_LIB=$(POWER_TILE_BUILD)/final_views/stitch_tile_$(corner).lib REPORT_TILE_TABLE=$(POWER_TILE_OUT)/power_classes_$(corner).tsv) \
 	    || { tail -n 20 $(POWER_TOP_OUT)/power_classes_$(corner).log; exit 1; }; \
 	grep -E '^(whole block|  total|total|pass|FAIL)' $(POWER_TOP_OUT)/power_classes_$(corner).log;)
+
+# What the tile's LVT cells cost at TT: each group made RVT in turn on the routed tile, with the
+# sign-off run's activity and parasitics (timing not computed)
+.PHONY: tile-power-vt
+tile-power-vt: $(POWER_TILE_BUILD)/final.def flow/report_power_vt.tcl
+	@mkdir -p $(POWER_TILE_OUT)
+	@REPORT_DB=$(POWER_TILE_BUILD)/final.odb REPORT_SPEF=$(POWER_TILE_SIGNOFF)/parasitics/TT.spef \
+	REPORT_PORTS=$(POWER_TILE_SIGNOFF)/power/ports.sdc REPORT_ACTIVITY=$(POWER_TILE_SIGNOFF)/activity/activity.tcl \
+	REPORT_LIBS='$(ASAP7_LIBS_TT)' REPORT_OUT=$(POWER_TILE_OUT)/power_vt.txt THREADS=$(POWER_THREADS) \
+	    $(PNR_RUN) flow/report_power_vt.tcl > $(POWER_TILE_OUT)/power_vt.log 2>&1 \
+	    || { grep -v -e '^read ' -e WARNING -e INFO $(POWER_TILE_OUT)/power_vt.log | tail -n 20; exit 1; }
+	@cat $(POWER_TILE_OUT)/power_vt.txt
