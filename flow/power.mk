@@ -101,3 +101,18 @@ tile-power-vt: $(POWER_TILE_BUILD)/final.def flow/report_power_vt.tcl
 	    $(PNR_RUN) flow/report_power_vt.tcl > $(POWER_TILE_OUT)/power_vt.log 2>&1 \
 	    || { grep -v -e '^read ' -e WARNING -e INFO $(POWER_TILE_OUT)/power_vt.log | tail -n 20; exit 1; }
 	@cat $(POWER_TILE_OUT)/power_vt.txt
+
+# Clock insertion of both routed levels at SS, TT and FF for the integration notes: one session
+# per level and corner on the sign-off runs' extraction (flow/report_clock_insertion.tcl)
+CLOCK_INSERTION_OUT = $(BUILD)/clock_insertion
+.PHONY: clock-insertion
+clock-insertion: flow/report_clock_insertion.tcl flow/clock_insertion.py
+	@mkdir -p $(CLOCK_INSERTION_OUT)
+	@$(foreach corner,SS TT FF,$(foreach level,tile top,\
+	    LAT_LEVEL=$(level) LAT_CORNER=$(corner) LAT_LIBS='$(ASAP7_LIBS_$(corner))' \
+	    LAT_DB=$(BUILD)/stitch_$(level)/final.odb LAT_SIGNOFF=$(BUILD)/stitch_$(level)/signoff \
+	    LAT_SDC=constraints/stitch_$(level)/func.sdc LAT_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	    $(PNR_RUN) flow/report_clock_insertion.tcl > $(CLOCK_INSERTION_OUT)/$(level)_$(corner).log 2>&1 \
+	    || { grep FAIL $(CLOCK_INSERTION_OUT)/$(level)_$(corner).log; tail -n 5 $(CLOCK_INSERTION_OUT)/$(level)_$(corner).log; exit 1; };))
+	@python3 flow/clock_insertion.py $(CLOCK_INSERTION_OUT) $(BUILD)/stitch_tile/signoff/report.json \
+	    $(BUILD)/stitch_top/signoff/report.json | tee $(CLOCK_INSERTION_OUT)/table.txt
