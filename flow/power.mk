@@ -90,7 +90,7 @@ top-power-corners: tile-power-corners $(POWER_TOP_BUILD)/final.def flow/report_p
 	    || { tail -n 20 $(POWER_TOP_OUT)/power_classes_$(corner).log; exit 1; }; \
 	grep -E '^(whole block|  total|total|pass|FAIL)' $(POWER_TOP_OUT)/power_classes_$(corner).log;)
 
-# What the tile's LVT cells cost at TT: each group made RVT in turn on the routed tile, with the
+# What a level's LVT cells cost at TT: each group made RVT in turn on the routed level, with the
 # sign-off run's activity and parasitics (timing not computed)
 .PHONY: tile-power-vt
 tile-power-vt: $(POWER_TILE_BUILD)/final.def flow/report_power_vt.tcl
@@ -101,6 +101,17 @@ tile-power-vt: $(POWER_TILE_BUILD)/final.def flow/report_power_vt.tcl
 	    $(PNR_RUN) flow/report_power_vt.tcl > $(POWER_TILE_OUT)/power_vt.log 2>&1 \
 	    || { grep -v -e '^read ' -e WARNING -e INFO $(POWER_TILE_OUT)/power_vt.log | tail -n 20; exit 1; }
 	@cat $(POWER_TILE_OUT)/power_vt.txt
+
+# The same for the top's own cells, the tiles counted by their TT view
+.PHONY: top-power-vt
+top-power-vt: $(POWER_TOP_BUILD)/final.def flow/report_power_vt.tcl
+	@mkdir -p $(POWER_TOP_OUT)
+	@REPORT_DB=$(POWER_TOP_BUILD)/final.odb REPORT_SPEF=$(POWER_TOP_SIGNOFF)/parasitics/TT.spef \
+	REPORT_PORTS=$(POWER_TOP_SIGNOFF)/power/ports.sdc REPORT_ACTIVITY=$(POWER_TOP_SIGNOFF)/activity/activity.tcl \
+	REPORT_LIBS='$(ASAP7_LIBS_TT)' REPORT_TILE_LIB=$(POWER_TOP_TILE_LIB) REPORT_OUT=$(POWER_TOP_OUT)/power_vt.txt \
+	THREADS=$(POWER_THREADS) $(PNR_RUN) flow/report_power_vt.tcl > $(POWER_TOP_OUT)/power_vt.log 2>&1 \
+	    || { grep -v -e '^read ' -e WARNING -e INFO $(POWER_TOP_OUT)/power_vt.log | tail -n 20; exit 1; }
+	@cat $(POWER_TOP_OUT)/power_vt.txt
 
 # Clock insertion of both routed levels at SS, TT and FF for the integration notes: one session
 # per level and corner on the sign-off runs' extraction (flow/report_clock_insertion.tcl)

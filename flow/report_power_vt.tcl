@@ -1,5 +1,5 @@
-# What the tile's LVT cells cost at TT: the routed tile's power with the sign-off's activity and
-# parasitics, then again after each group of LVT cells is made its RVT twin, in turn and
+# What a level's LVT cells cost at TT: the routed level's power with the sign-off's activity and
+# parasitics (at the top, each tile by its TT view, as the top's sign-off counts it), then again after each group of LVT cells is made its RVT twin, in turn and
 # cumulatively (clock tree and gates, registers, hold cells, port buffers, the rest). The
 # ASAP7 twins share their footprint and pins, so the parasitics stand; the timing that the
 # swaps would cost is not computed here. Nothing is written back to the database.
@@ -18,6 +18,12 @@ foreach path [list $::env(REPORT_DB) $::env(REPORT_SPEF) $::env(REPORT_PORTS) $:
 
 set_thread_count $::env(THREADS)
 foreach lib $::env(REPORT_LIBS) { read_liberty $lib }
+set level tile
+if {[info exists ::env(REPORT_TILE_LIB)] && $::env(REPORT_TILE_LIB) ne ""} {
+    if {![file isfile $::env(REPORT_TILE_LIB)]} { fail "no input $::env(REPORT_TILE_LIB)" }
+    read_liberty $::env(REPORT_TILE_LIB)
+    set level top
+}
 read_db $::env(REPORT_DB)
 read_spef $::env(REPORT_SPEF)
 set_cmd_units -time ns -capacitance pF -resistance kOhm
@@ -71,7 +77,7 @@ if {$cells == 0} { fail "no LVT cell in the database" }
 
 set out [open $out_file w]
 set base [total_mw]
-puts $out [format "tile at TT with all its LVT cells: %.4f mW, %d LVT cells" $base $cells]
+puts $out [format "%s at TT with all its LVT cells: %.4f mW, %d LVT cells" $level $base $cells]
 puts $out [format "%-24s %7s %10s %12s %12s" group cells "alone mW" "cumulative" "total mW"]
 set last $base
 foreach group $groups {
