@@ -76,6 +76,14 @@ tile   2026-12-22  21:10  c0d1de1       routed, sign-off PASS    +3.7      0    
 top    2026-12-22  21:10  1ee683c       routed, sign-off PASS    +10.2     0         +4.2   37 (4)        0    95,040 (5)    U
 tile   2026-12-22  22:53  51c71e1       clean make signoff PASS  +3.7      0         +1.2   1             0    5,891         H
 top    2026-12-22  23:39  51c71e1       clean make signoff PASS  +10.2     0         +4.2   37 (4)        0    95,040 (5)    H
+tile   2026-12-23  00:52  156904b       routed, sign-off (20)    +8.3      0         +3.5   1             0    5,870         U
+top    2026-12-23  01:11  156904b       routed, sign-off (20)    +4.7      0         +6.9   46 (4)        0    not recorded  U
+tile   2026-12-23  01:48  none          routed, sign-off (20)    +8.3      0         +3.5   1             0    not recorded  U
+top    2026-12-23  01:56  4c3524a       routed, sign-off (20)    +10.2     0         +6.8   46 (4)        0    95,159 (5)    U
+tile   2026-12-23  02:11  4c3524a       routed, sign-off (21)    +8.3      0         +3.5   1             0    5,870         U
+top    2026-12-23  02:24  4c3524a       routed, sign-off (21)    +10.2     0         +6.8   46 (4)        0    95,159 (5)    U
+tile   2026-12-23  03:03  660b647       clean make signoff PASS  +8.3      0         +3.5   1             0    5,870         H
+top    2026-12-23  03:45  660b647       clean make signoff PASS  +10.2     0         +6.8   46 (4)        0    95,159 (5)    H
 =====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -121,7 +129,8 @@ with ``--record``, and the flat check failed on both of those top layouts
 hold round at FF alone, recorded its figures with ``--record`` too, and
 the flat check passed on its layout (+7.1 ps of hold at FF). The 02:37 and
 03:00 rows are release 1.2's run from a clean checkout (run 8 of record H). The 22:53 and 23:39
-rows of 2026-12-22 are release 1.3's (run 9 of record H).
+rows of 2026-12-22 are release 1.3's run 9 and the 03:03 and 03:45 rows of
+2026-12-23 its run 10 in one piece (record H).
 
 (15) Release 1.2's signed-off layouts timed at the speed grade's periods on
 the sign-off's extraction, with the path-class report. (16) A flow run of
@@ -142,6 +151,14 @@ run repeated the 19:54 one on the same layout, with ``--record``, since
 the first run's record had been lost from the working copy; both 21:10
 runs wrote ``runs/signoff.csv``. Area is the sign-off's ``cell_area_um2``
 for the tile and the flow's final report for the top.
+(20) The sign-off's timing groups alone (``--only timing``, an ``--out``
+of its own) on a layout built in a folder of its own from the commit's
+scripts; the 01:48 tile run had the trim's aims at 10.8 / 5.5 ps, not
+kept, and the 00:52 run the power group as well (20.013 mW). DRC is the
+router's count. (21) The layouts of ``4c3524a`` built in place, timed by
+``--only timing`` with ``--record`` after ``--only placement,routing``
+with ``--record`` (01:43 tile, 01:55 top); these runs wrote the figures of
+``runs/signoff.csv`` that the release run compares.
 
 Records:
 

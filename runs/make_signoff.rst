@@ -384,3 +384,75 @@ placed cells, a tile / the top   28,820 / 29,537   29,456 / 30,575
 
 Not run here: DRC beyond the windows drawn, and the checks that no tool
 here makes (dynamic drop, electromigration, antennas, device LVS).
+
+Run 10, release 1.3 in one piece
+--------------------------------
+
+Run 10 ran on a fresh clone of ``660b647`` beside the project's own folder,
+with an empty build folder, an empty ``HOME`` and ``SIGNOFF_JOBS=14`` on
+the command line, on 2026-12-23 from 02:25 to 03:49 (84 minutes, with a
+continuous-integration run from another clone of the same commit beside
+it for 18 minutes, 16 steps passed). The whole ``signoff`` recipe ran in
+one piece and ``make`` exited 0. Both levels' sign-off passed with
+``--release``, the tile's at 03:03 and the top's at 03:45::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=20.013 period_ns=0.833 setup_slack_ns=0.008314 hold_slack_ns=0.003524 ...
+    SIGNOFF PASS stitch_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    ...
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    figures: ... power_mw=193.35 period_ns=0.833 setup_slack_ns=0.01022 hold_slack_ns=0.006813 ...
+    SIGNOFF PASS stitch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks then printed::
+
+    SCAN PASS: 4 chains over 2818 shift cycles
+    SCAN PASS: 36 chains over 2818 shift cycles
+    XPROP PASS: control outputs known at 85 edges after reset
+    pass  stitch_tile: 0 of 29060 cells SLVT (0.0%, limit 35%)
+    pass  stitch_top: 0 of 31327 cells SLVT (0.0%, limit 35%)
+    setup: flat 0.0103 ns against 0.0102 ns alone, +0.1 ps
+    hold: flat 0.0062 ns against 0.0068 ns alone, -0.6 ps
+    FLAT PASS
+    worst position 2.053% against 3%
+    IR PASS
+    pass  utilisation 53.2% (54.0% within 2.0 points)
+    pass  tile: 20.0121 mW within 1% of the sign-off's 20.0127 mW, every instance in one class
+    pass  top: 193.3457 mW within 1% of the sign-off's 193.3513 mW, every instance in one class
+    pass  top: 155.4941 mW at SS, every instance in one class
+    pass  top: 249.0681 mW at FF, every instance in one class
+    SS: skew 26.4 ps late, 23.6 ps early, derated spread 59.8 ps, insertion 186.5 to 212.9 ps
+    FF: skew 21.1 ps late, 19.8 ps early, derated spread 38.6 ps, insertion 103.1 to 124.2 ps
+    pass  every one of 8849 repair cells in exactly one group
+
+and each of the eleven bad cases failed as it must (the scan flushes of
+both levels, the reset check, the target checks with the SLVT check on a
+copy made 79.9% SLVT, flat timing at a cut period, the drop check on a
+raised tile drop, a moved pin at each level's floorplan check, the power
+reports of both levels on a halved clock rate, and the clock report on a
+missing SPEF). The hand-off views of both levels were built. The
+DEFs and GDS of both levels are byte for byte those of the in-place build
+whose ``--only`` runs wrote ``runs/signoff.csv`` (``md5sum``), so the
+pictures in ``runs/`` are of the release layouts. ``make tile-path-classes
+top-path-classes``, ``make clock-insertion`` and ``make lef-compare``
+(against release 1.2's views rebuilt at ``d5c44c3``) ran on the clone's
+build afterwards.
+
+===============================  ================  ================  ================
+figure                           run 8 (1.2)       run 9 (1.3)       run 10 (1.3)
+===============================  ================  ================  ================
+period of ``clk``                1.0 ns            0.833 ns          0.833 ns
+setup, tile / top (SS)           +25.8 / +23.4 ps  +3.7 / +10.2 ps   +8.3 / +10.2 ps
+hold, tile / top (FF)            +6.4 / +7.0 ps    +1.2 / +4.2 ps    +3.5 / +6.8 ps
+flat timing, setup / hold        +19.8 / +7.1 ps   +8.0 / +4.1 ps    +10.3 / +6.2 ps
+power at the peak workload (TT)  152.5 mW          191.6 mW          193.4 mW
+drop, worst tile position        1.583%            1.971%            2.053%
+tile utilisation, routed         54.1%             53.4%             53.2%
+placed cells, a tile / the top   28,820 / 29,537   29,456 / 30,575   29,060 / 31,327
+===============================  ================  ================  ================
+
+Not run here: DRC beyond the windows drawn, and the checks that no tool
+here makes (dynamic drop, electromigration, antennas, device LVS).

@@ -106,3 +106,61 @@ repair on the sign-off's extraction put in. The top's report leaves out
 sign-off does, which counts each tile at its own run's power. Not
 measured: the classes of the intermediate layouts, and power at SS and
 FF.
+
+Release 1.3: the grade's 190 mW
+-------------------------------
+
+The speed grade's own target is at most 190 mW at TT for the whole block
+(top ``power_mw``). Release run 9 (``51c71e1``) gave 191.63 mW and release
+run 10 (``660b647``, layouts of ``4c3524a``) 193.35 mW. The classes of
+both, from ``make tile-power-classes top-power-classes`` on each release
+run's build:
+
+=========================  ==========  ==========  ==========  ==========  ==========
+class (mW, TT)             tile 1.2    tile run 9  tile run    top 1.2     top run 10
+                                                   10                      (own)
+=========================  ==========  ==========  ==========  ==========  ==========
+clock tree and gates       2.87        3.24        3.29        3.60        4.62
+register clock pins        3.75        4.55        4.55        4.43        5.43
+register data              4.50        5.38        5.40        4.13        4.93
+combinational logic        2.92        3.52        3.88        1.56        2.16
+port buffers               1.38        1.50        1.49        3.04        4.11
+repeaters and tie cells    0.36        1.55        1.22        7.33        9.64
+hold cells                 0.13        0.18        0.17        0.88        2.36
+total                      15.92       19.92       20.01       24.97       33.25
+=========================  ==========  ==========  ==========  ==========  ==========
+
+At 1.2 times the clock, release 1.2's tile would take 19.10 mW; run 9's
+tile was 0.82 mW over that, almost all in the repeaters (2,167 ``rebuffer``
+cells, 1.53 mW), and the top's own cells (32.30 mW) 2.3 mW over 1.2 times 24.97 mW,
+most of it in hold cells and repeaters. Three attempts, each measured:
+
+1. *The repeaters of the tile's placement* (``156904b``). The placer's
+   timing-driven passes had left 2,152 buffers; without them the repairs
+   after placement put in 858 buffers for slew and fanout and 568 for
+   setup. The ``rebuffer`` cells fell by 0.99 mW, but the slew buffers
+   took 0.65 mW and larger logic 0.36 mW: the tile went from 19.916 to
+   20.013 mW (sign-off ``power``). The change stays for its timing (record
+   Speed grade closure, section The window, fourth pass).
+2. *The top's hold cells* (``4c3524a``): the last hold round's margin from
+   7 to 6 ps and hold cells removed by the trim where setup needs it. The
+   top's own cells nonetheless went from 32.30 to 33.25 mW, with 3,823
+   hold cells against 3,148: on the new tile's views the earlier hold
+   rounds put in more.
+3. *Threshold voltage* (``make tile-power-vt top-power-vt`` on run 10's
+   layouts, timing not computed). Every LVT cell made RVT would save
+   0.304 mW in a tile (clock tree and gates 0.110, registers 0.123, hold
+   cells 0.015, port buffers 0.019, the rest 0.038) and 0.484 mW in the
+   top's own cells (clock 0.182, hold cells 0.139, port buffers 0.111, the
+   rest 0.052), 2.92 mW in all. The block would still take 190.4 mW, and
+   those LVT cells are the ones that the grade's timing needs (the clock
+   trees' insertion, the store responses' first registers and the hold
+   cells of their window). Leakage at TT is 0.13 mW of the block.
+
+What limits it: the block's power at TT is dynamic. Register clock pins,
+register data and the clock trees take 15.0 mW of the top's own 33.25 mW
+and 13.2 mW of each tile's 20.0 mW, 120.9 mW of the block, and they scale
+with the clock. A power
+figure of 190 mW at 1.2 GHz needs fewer clocked registers or more of them
+gated, which is an RTL change that no timing report asks for, and the grade
+allows RTL changes only with a reason from a timing report.

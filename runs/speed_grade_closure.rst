@@ -425,6 +425,76 @@ is 22.1 ps at worst, and setup met its +10 ps while hold came out at
 +4.2 ps, 0.8 ps short of +5, on paths that the routing of the second
 round's picks moved after they were timed.
 
+The window, fourth pass
+-----------------------
+
+The tile's placement and the top's last two steps were read again on the
+layouts of ``3f9f987``, each change built in a folder of its own and
+timed by the sign-off's ``slack`` check alone (``signoff run ... --only
+timing`` with an ``--out`` of its own), since the flow's timer picks
+another reference register for the port budgets than the sign-off does
+and reads the tile's ``seg_data`` outputs 23 ps worse than it.
+
+*The tile's placement.* Global placement in timing-driven mode kept the
+buffers of its own repair passes (``-keep_resize_below_overflow``
+defaults to keeping them), and at 833 ps that left 2,152 ``rebuffer``
+cells in the tile, 1.53 mW of its 19.92 mW. The top already leaves the
+netlist alone there. Without them (``156904b``) the repair after placement
+put in 858 buffers on 239 nets for slew and fanout, and the repair at
+detailed placement 568 for setup; the tile's clock-tree stage ended at
+-15.2 ps and a TNS of -2,462 ps in the flow's timer, against -33.4 and
+-4,750 ps. The store responses' worst window (setup plus 1.95 times hold,
+the flow's timing on the sign-off's extraction rules, each corner alone)
+went from 9.6 to 20.9 ps, its median to 23.8 ps.
+
+*The top on that tile.* With the tile's new views and no other change the
+top's setup fell to +4.7 ps: 33 store responses into tile 5 ended at +4.4
+to +9.9 ps of setup with +11 to +12 ps of hold. On ``store_rsp_data[1691]``
+the last hold round, at FF alone with a margin of 7 ps, had found +6.95 ps
+and put in a third ``BUFx6f`` (setup +13.8 -> +4.4 ps, hold +6.95 ->
++12.1 ps), which the trim, resizing only, could not take back. Commit
+``4c3524a`` gives that round 6 ps, 1 ps over the grade's 5 ps, and lets
+the trim's choose step remove one hold cell of a path whose best timed
+resize still leaves setup under its aim, where the estimate (setup gains
+the cell's delay at SS, hold loses its delay at FF) keeps hold 3.6 ps over
+its aim, three standard deviations of the estimates' hold error. The
+first trim round of the top then removed 6 hold cells, the second none.
+
+==============================================  ===============  ===============  ===========
+layout (sign-off ``slack`` alone)               tile setup /     top setup /      windows
+                                                hold (ps)        hold (ps)        worst, tile
+                                                                                  / top (ps)
+==============================================  ===============  ===============  ===========
+``3f9f987`` (release run 9)                     +3.7 / +1.2      +10.2 / +4.2     9.6 / 22.1
+tile placement without the kept repairs         +8.3 / +3.5      +4.7 / +6.9      20.9 / 25.3
+(``156904b``)
+and the top's last hold round at 6 ps           +8.3 / +3.5      not timed        20.9 / 25.3
+(flow timing: top setup +6.5, hold +6.8 ps)
+and hold cells removed by the trim              +8.3 / +3.5      +10.2 / +6.8     20.9 / 25.3
+(``4c3524a``)
+==============================================  ===============  ===============  ===========
+
+The tile's worst paths on ``4c3524a``: setup +8.3 ps at SS from
+``u_rotator.show_a[4]`` to ``seg_data[187]`` (a register-to-output path
+through the select's inverter of 31 loads, launched 9 ps after the
+reference register), then the store responses from +8.7 ps
+(``store_rsp_data[70]``) and ``seg_ready`` into ``u_rotator.show_b[0]``
+at +8.8 ps; hold +3.5 ps at FF from ``scan_in[0]`` into the scan input of
+``u_router.in_data[0]``, then the store responses from +4.6 ps. The top's:
+setup +10.2 ps from ``store_rsp_data[896]`` into
+``u_tile_2/store_rsp_data[256]``, hold +6.8 ps from
+``store_rsp_data[1645]`` into tile 5.
+
+What still limits the tile: the store responses' picks move in the steps
+of whole cells. On ``store_rsp_data[70]`` (setup +9.4, hold +7.8 ps in
+the flow's timing, window 24.5 ps) the port buffer made ``BUFx2`` would
+give +16.7 / +4.3 ps and ``BUFx3`` +19.4 / +3.2 ps, so the trim keeps the
+path as it is. ``scan_in[0]``'s path is its port buffer alone on a 141 um
+net; each other buffer for it trades 7 to 20 ps of setup for 4 ps of hold
+or loses hold, and only a new cell beside the register would do. The
+``seg_data`` outputs read 23 ps worse in the flow's timer than in the
+sign-off, so the repairs already work on them as failing and stop.
+
 Tried and not kept
 ------------------
 
@@ -452,4 +522,13 @@ setup repair after the last hold round, then  tile window 4.3 ps, no gain: setup
 delay cells in the top's hold repair          hold repair made three port buffers of
                                               scan inputs delay cells (75.5 ps, 123 ps
                                               edge at the tile pin), -40.2 ps
+tile trim aims 10.8 / 5.5 ps, for the 0.7 /   tile +8.3 / +3.5 ps (store responses'
+  0.4 ps that the sign-off read below the     hold +4.5 ps), no gain: the worst paths
+  trim's timing on ``156904b``                have no pick between the cells' steps
+a tile stage with one corner a session        the flow's session at SS alone read the
+  (setup at SS to 11 ps, then hold at FF to   ``seg_data`` outputs at -20.8 ps against
+  6 ps, the trim's paths untouched)           the reference register of its own
+                                              (175.3 ps early, the sign-off's 211.3 ps)
+                                              and resized 5 cells; hold at FF alone
+                                              resized 1 cell; no gain
 ============================================  ==========================================
