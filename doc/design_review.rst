@@ -512,9 +512,10 @@ The grade is not closed yet, and the last column says what the head shows
        own hold check at FF times them against a minimum delay of 0 ps at
        the pin, and the top's times the lag through the tile's views. The
        hold contract at the ports stays 0 ps.
-     - Top sign-off ``slack`` hold at FF (+4.2 ps in the release run of
-       ``51c71e1``); ``make check-flat`` at FF (+4.1 ps); the derivation
-       in the specification. Both are short of the grade's +5 ps (README,
+     - Top sign-off ``slack`` hold at FF (+6.8 ps in release run 10, commit
+       ``660b647``); ``make check-flat`` at FF (+6.2 ps); the derivation
+       in the specification. Both meet the grade's +5 ps; the tile's own
+       hold (+3.5 ps, ``scan_in[0]`` into a scan input) does not (README,
        section Release 1.3).
    * - S2
      - high
@@ -530,11 +531,11 @@ The grade is not closed yet, and the last column says what the head shows
        strip along the west edge. Measure-first and closure tables by
        port group.
      - Records Speed grade, measure first and Speed grade closure; tile
-       and top sign-off ``slack`` at SS (+3.7 and +10.2 ps in the release
-       run of ``51c71e1``); flat setup at SS (+8.0 ps). The store responses
-       meet setup and hold at both levels, but their window in the tile
-       cannot hold the grade's +10 ps of setup and +5 ps of hold together
-       (listed).
+       and top sign-off ``slack`` at SS (+8.3 and +10.2 ps in release run
+       10, commit ``660b647``); flat setup at SS (+10.3 ps). The store
+       responses meet setup and hold at both levels; in the tile the
+       cells' steps leave the worst of them short of the grade's +10 ps of
+       setup and +5 ps of hold (listed).
    * - S3
      - medium
      - The readies are gated by the domain's synchronised reset, and a path
@@ -546,7 +547,7 @@ The grade is not closed yet, and the last column says what the head shows
      - Measure-first table (reset copies fail only into the tiles' spine
        and credit pins, 14 endpoints at release 1.2's layout, and none on
        the layouts of ``2d81c17``); top sign-off ``slack`` at SS, which
-       passes at every endpoint in the release run of ``51c71e1``.
+       passes at every endpoint in release run 10 (``660b647``).
    * - S4
      - medium
      - The credit loops have no fallback: a four-cycle loop at

@@ -102,28 +102,30 @@ times the power.
 At 1.2 GHz
 ~~~~~~~~~~
 
-The speed grade (release 1.3, not signed off) keeps the grid and the bump
-map. Its head's layouts (commit ``2d81c17``) give 191.7 mW for the whole
-block at TT, 19.99 mW a tile and 31.8 mW the top's own, the top's drop
-1.50% on VDD and 1.60% on VSS (share 1.8%) and the tile's own 0.41% and
-0.39% (share 0.6%). At 1.25 times that power the worst tile position is
-tile 7 on VSS (``make check-ir-positions``):
+The speed grade (release 1.3) keeps the grid and the bump map. Its release
+layouts (release run 10, commit ``660b647``) give 193.35 mW for the whole
+block at TT, 20.01 mW a tile and 33.25 mW the top's own, the top's drop
+1.53% on VDD and 1.62% on VSS (share 1.8%) and the tile's own 0.42% and
+0.48% (share 0.6%), from the two levels' sign-off ``ir`` items. At 1.25
+times that power the worst tile position is tile 7 on VSS (``make
+check-ir-positions`` in the same run):
 
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 tile      origin y um  VDD, top   VDD, sum   VDD, x1.25  VSS, top   VSS, sum   VSS, x1.25
 ========  ===========  =========  =========  ==========  =========  =========  ==========
-u_tile_0  853.248      0.843%     1.254%     1.568%      1.150%     1.541%     1.926%
-u_tile_1  732.096      0.847%     1.258%     1.573%      1.105%     1.496%     1.869%
-u_tile_2  610.944      0.837%     1.248%     1.561%      1.129%     1.519%     1.899%
-u_tile_3  489.792      0.860%     1.272%     1.590%      1.118%     1.508%     1.885%
-u_tile_4  368.640      0.855%     1.267%     1.583%      1.117%     1.508%     1.884%
-u_tile_5  247.488      0.845%     1.257%     1.571%      1.125%     1.515%     1.894%
-u_tile_6  126.336      0.852%     1.264%     1.579%      1.113%     1.504%     1.879%
-u_tile_7  5.184        0.841%     1.253%     1.566%      1.157%     1.548%     1.934%
+u_tile_0  853.248      0.844%     1.261%     1.576%      1.153%     1.637%     2.046%
+u_tile_1  732.096      0.848%     1.265%     1.581%      1.107%     1.591%     1.989%
+u_tile_2  610.944      0.838%     1.255%     1.569%      1.132%     1.616%     2.020%
+u_tile_3  489.792      0.862%     1.279%     1.598%      1.120%     1.604%     2.005%
+u_tile_4  368.640      0.857%     1.274%     1.592%      1.120%     1.604%     2.005%
+u_tile_5  247.488      0.846%     1.263%     1.579%      1.127%     1.611%     2.013%
+u_tile_6  126.336      0.853%     1.270%     1.588%      1.115%     1.599%     1.999%
+u_tile_7  5.184        0.842%     1.259%     1.574%      1.159%     1.643%     2.053%
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 
-The worst position is 1.934% against 3%, close to the 2.0% that scaling
-release 1.2's figures by the power gives, so the grid stays as released.
+The worst position is 2.053% against 3%, so the grid stays as released.
+The tile's share rose from 0.39% to 0.48% on VSS, at a clock buffer of the
+tile's tree near its middle.
 
 Not covered: dynamic drop, electromigration (the kit gives no current
 limits), and the package and bump resistance, which the analysis takes as

@@ -429,7 +429,7 @@ Speed grade at 1.2 GHz
 ----------------------
 
 Release 1.3 is a speed grade of the same design for cores that run at
-1.2 GHz, signed off at commit ``51c71e1`` (README, section Status). It keeps
+1.2 GHz, signed off at commit ``660b647`` (README, section Status). It keeps
 the function and the cycle behaviour at every port, the ports, the pin
 order, sides, layers and lane bands, the tile outline, the top die, the
 channels and the bump map, so a chip that places release 1.2 takes it
@@ -459,12 +459,13 @@ all 1,600 pins, with their directions, layers and shapes), and the top's
 outline and 6,214 of its 6,218 pins unchanged. Four test pins on the east
 edge, ``scan_out[32]``, ``scan_in[33]``, ``scan_out[33]`` and
 ``scan_in[34]``, stand where the top's own scan chains split, and they
-move by 0.5 to 3.1 um.
+move by 0.2 to 2.1 um.
 
 Clock insertion of the release layouts, measured as in section Clock
-insertion delay (one OpenROAD session per corner and level, the release
-layout, the sign-off's extraction of the corner, ``func`` constraints,
-propagated clocks; minimum and maximum from ``report_clock_latency
+insertion delay by ``make clock-insertion`` on the build of release run 10
+(one OpenROAD session per corner and level, the release layout, the
+sign-off's extraction of the corner, ``func`` constraints, propagated
+clocks; minimum and maximum from ``report_clock_latency
 -include_internal_latency``, so with the derates, and the means the
 sign-off's ``clock_arrival`` figures):
 
@@ -473,25 +474,26 @@ corner  ``clk`` min /     ``axi_clk`` min   tile pins,        in the tile,
         max / mean        / max / mean      earliest to       min / max /
                                             latest            mean
 ======  ================  ================  ================  ================
-SS      389.1 / 509.8 /   424.9 / 483.1 /   234.6 to 285.9    163.8 / 220.4 /
-        450.8             454.2                               191.6
-TT      297.7 / 388.0 /   312.6 / 354.8 /   183.6 to 226.1    118.3 / 162.6 /
-        344.2             334.0                               139.3
-FF      246.6 / 319.7 /   246.0 / 279.1 /   155.3 to 192.5    93.3 / 133.9 /
-        284.3             262.9                               110.8
+SS      392.6 / 508.2 /   426.2 / 484.9 /   235.9 to 292.0    163.9 / 223.7 /
+        452.3             455.9                               193.3
+TT      299.8 / 393.5 /   314.1 / 356.9 /   184.9 to 231.9    117.7 / 161.9 /
+        344.8             335.7                               140.4
+FF      247.4 / 328.1 /   247.7 / 281.4 /   156.4 to 197.9    92.2 / 131.2 /
+        284.1             264.6                               111.8
 ======  ================  ================  ================  ================
 
-All figures are in ps, for the rising edge. The ``clk`` minimum is at
-tile 6's pin with the tile's internal latency, and the maximum at a spine
-link register of link 1. The earliest tile pin is tile 6's at every
-corner and the latest tile 1's. The top's ``clk`` mean at SS is 153 ps
-below release 1.2's 603.8 ps, and the tile's 61 ps below 253.0 ps.
+All figures are in ps, for the rising edge. At SS the ``clk`` minimum is
+at tile 2's pin with the tile's internal latency, and the maximum at the
+core reset copy of tile 5 (``g_core_reset[5].u_port_copy``). The earliest
+tile pin is tile 2's at every corner and the latest tile 5's. The top's
+``clk`` mean at SS is 152 ps below release 1.2's 603.8 ps, and the tile's
+60 ps below 253.0 ps.
 
 Power of the whole block at the peak workload, from the release layouts
-(``make top-power-corners`` and the sign-off's TT figure): 154.0 mW at SS,
-191.63 mW at TT and 247.0 mW at FF, of which each tile takes 16.0, 19.92
-and 25.7 mW. The drop at 1.25 times the TT peak is at most 1.971% at the
-worst tile position (tile 0, VSS), against 3%, with the bump map of
+(``make top-power-corners`` and the sign-off's TT figure): 155.5 mW at SS,
+193.35 mW at TT and 249.1 mW at FF, of which each tile takes 16.1, 20.01
+and 25.8 mW. The drop at 1.25 times the TT peak is at most 2.053% at the
+worst tile position (tile 7, VSS), against 3%, with the bump map of
 release 1.2 (Grid note).
 
 The hold contract at the ports stays a minimum delay of 0 ps on every

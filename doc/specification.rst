@@ -839,9 +839,12 @@ were. An LVT SDFHx1 takes 29.6 ps under the same conditions, or 28.1 ps
 derated, which leaves 18 ps past the 10 ps, so a spine register that
 synthesis builds in LVT gives its tile input 7 ps less than the tile
 assumes. The top's own hold repair then meets the tile's hold arcs at that
-pin, and the top's sign-off and flat hold at FF judge the result. In the
-1.2 GHz grade the tiles' registers lag the top's by at most 7.7 ps at FF
-(the top's tree report), within the 10 ps.
+pin, and the top's sign-off and flat hold at FF judge the result. On
+release 1.2's layouts timed for the 1.2 GHz grade the tiles' registers
+lagged the top's by at most 7.7 ps at FF (the top's tree report), within
+the 10 ps. On the release layouts of the grade (release run 10, commit
+``660b647``) flat hold at FF, which times both levels' registers together,
+is +6.2 ps, and the top's hold at the tile pins +6.8 ps.
 
 The west inputs pass only the top's port buffer after the top's own
 minimum of 0. An RVT BUFx2 takes 12.2 ps at FF with the early derate, and
@@ -915,10 +918,13 @@ buffer straight into the store input register, so the RTL has nothing left
 to take out of that path. The layout closes it: after the last hold round
 a trim stage at each level times every candidate change of the path's
 buffers at both corners and keeps setup and hold at +1 ps at least before
-it balances them (record Speed grade closure). In release 1.3 the tile's
-worst store response has +1.2 ps of hold at FF and its worst late input
-+3.7 ps of setup at SS; their window cannot hold the grade's +10 ps of
-setup and +5 ps of hold together.
+it balances them, removing a hold cell where no resize reaches the setup
+aim and the hold side can spare it (record Speed grade closure). In
+release 1.3 (release run 10) the tile's worst store response has +4.6 ps
+of hold at FF and +8.7 ps of setup at SS: the window (setup plus 1.95
+times hold) is 20.9 ps at worst in the flow's timing, near the 19.75 ps
+that the grade's +10 and +5 ps take, but the cells' steps leave the worst
+paths between the two aims.
 
 Peak workload
 -------------
