@@ -124,8 +124,8 @@ u_tile_7  5.184        0.842%     1.259%     1.574%      1.159%     1.643%     2
 ========  ===========  =========  =========  ==========  =========  =========  ==========
 
 The worst position is 2.053% against 3%, so the grid stays as released.
-The tile's share rose from 0.39% to 0.48% on VSS, at a clock buffer of the
-tile's tree near its middle.
+The tile's own drop rose from 0.42% in release run 9 to 0.48% on VSS, at
+a clock buffer of the tile's tree near its middle.
 
 Not covered: dynamic drop, electromigration (the kit gives no current
 limits), and the package and bump resistance, which the analysis takes as
