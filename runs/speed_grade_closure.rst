@@ -495,6 +495,55 @@ or loses hold, and only a new cell beside the register would do. The
 ``seg_data`` outputs read 23 ps worse in the flow's timer than in the
 sign-off, so the repairs already work on them as failing and stop.
 
+The release by port group
+-------------------------
+
+The measure-first tables on release run 10's layouts (``660b647``,
+``make tile-path-classes top-path-classes`` on that run's build, the
+sign-off's own timing at SS), to set beside the record Speed grade,
+measure first and the head's tables above. No endpoint fails at either
+level. Tile:
+
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+group        dir  outside  share  pin-register  wire  clock skew  setup  slack
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+fetch        in   550      253    188.3         3.5   24.9        14.8   +25.0
+fetch_ready  out  550      253    179.8         4.7   8.5                +64.7
+seg_ready    in   600      203    133.1         5.6   37.5        23.6   +8.8
+seg          out  600      203    185.6         5.7   9.1                +8.3
+store_rsp    in   650      153    94.3          0.5   34.0        16.0   +8.7
+store_req    out  500      303    236.3         8.8   -10.9              +77.6
+spine_in     in   250      553    454.5         1.3   42.9        31.1   +24.6
+credit_in    in   300      503    350.5         47.6  36.8        30.2   +85.5
+wm_cfg       in   300      503    414.5         1.1   41.5        33.6   +13.3
+spine_out    out  300      503    337.7         10.7  2.4                +162.9
+credit_out   out  300      503    424.1         19.0  -7.7               +86.6
+status       out  300      503    407.7         12.9  8.4                +86.9
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+
+Top:
+
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+group        dir  outside  share  pin-register  wire  clock skew  setup  slack
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+fetch        in   450      353    50.1          0.3   248.2       24.6   +30.2
+fetch_ready  out  450      353    447.0         0.5   -192.1             +98.0
+seg_ready    in   500      303    70.3          0.1   226.4       -5.5   +11.8
+seg          out  500      303    204.3         0.9   24.2               +74.5
+store_rsp    in   550      253    54.1          0.2   248.2       -59.5  +10.2
+store_req    out  400      403    455.7         0.4   -192.1             +139.4
+wm           in   400      403    220.6         34.7  67.7        39.3   +75.4
+axi_in       in   1000     636    350.9         9.3   55.4        19.5   +210.2
+axi_out      out  1000     636    299.0         10.4  -1.5               +338.5
+===========  ===  =======  =====  ============  ====  ==========  =====  ======
+
+Cells by threshold voltage: tile LVT 5,840 (20.1%), RVT 23,220 (79.9%);
+top LVT 11,506 (36.7%), RVT 19,821 (63.3%); no SLVT at either level.
+Against release 1.2 timed at 833 ps (908 tile and 3,529 top endpoints
+failing, worst -141.2 and -143.6 ps), every group now passes; the groups
+that stay under +10 ps are the tile's ``seg_ready``, ``seg`` outputs and
+store responses.
+
 Tried and not kept
 ------------------
 
