@@ -158,7 +158,11 @@ kept, and the 00:52 run the power group as well (20.013 mW). DRC is the
 router's count. (21) The layouts of ``4c3524a`` built in place, timed by
 ``--only timing`` with ``--record`` after ``--only placement,routing``
 with ``--record`` (01:43 tile, 01:55 top); these runs wrote the figures of
-``runs/signoff.csv`` that the release run compares.
+``runs/signoff.csv`` that the release run compares. After the release run
+``--only power`` with ``--record`` on the same layouts, with the release
+run's sign-off folders copied beside them for the top's view of the tile,
+renewed the two power figures (tile 20.013 mW, top 193.35 mW, 04:16 and
+04:35).
 
 Records:
 

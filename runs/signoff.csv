@@ -12,7 +12,7 @@ stitch_tile,excepted_endpoints,0
 stitch_tile,exceptions,2
 stitch_tile,hold_slack_ns,0.003524
 stitch_tile,period_ns,0.833
-stitch_tile,power_mw,19.9163
+stitch_tile,power_mw,20.0127
 stitch_tile,setup_slack_ns,0.008314
 stitch_tile,synth_cells,25040
 stitch_tile,timed_endpoints,44880
@@ -32,7 +32,7 @@ stitch_top,exceptions,7
 stitch_top,hold_slack_ns,0.006813
 stitch_top,max_delays_ns,0.833
 stitch_top,period_ns,0.833
-stitch_top,power_mw,191.634
+stitch_top,power_mw,193.351
 stitch_top,setup_slack_ns,0.01022
 stitch_top,synth_cells,11998
 stitch_top,timed_endpoints,44076
