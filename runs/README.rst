@@ -84,6 +84,8 @@ tile   2026-12-23  02:11  4c3524a       routed, sign-off (21)    +8.3      0    
 top    2026-12-23  02:24  4c3524a       routed, sign-off (21)    +10.2     0         +6.8   46 (4)        0    95,159 (5)    U
 tile   2026-12-23  03:03  660b647       clean make signoff PASS  +8.3      0         +3.5   1             0    5,870         H
 top    2026-12-23  03:45  660b647       clean make signoff PASS  +10.2     0         +6.8   46 (4)        0    95,159 (5)    H
+tile   2026-12-23  16:47  d286dcb       clean make signoff PASS  +8.3      0         +3.5   1             0    5,870         H
+top    2026-12-23  17:11  d286dcb       clean make signoff PASS  +10.2     0         +6.8   46 (4)        0    95,159 (5)    H
 =====  ==========  =====  ============  =======================  ========  ========  =====  ============  ===  ============  =======
 
 (1) Synthesized cell area. (2) A scratch copy of the configuration, run on
@@ -130,7 +132,8 @@ hold round at FF alone, recorded its figures with ``--record`` too, and
 the flat check passed on its layout (+7.1 ps of hold at FF). The 02:37 and
 03:00 rows are release 1.2's run from a clean checkout (run 8 of record H). The 22:53 and 23:39
 rows of 2026-12-22 are release 1.3's run 9 and the 03:03 and 03:45 rows of
-2026-12-23 its run 10 in one piece (record H).
+2026-12-23 its run 10 in one piece, and the 16:47 and 17:11 rows run 11,
+the head on a new machine (record H).
 
 (15) Release 1.2's signed-off layouts timed at the speed grade's periods on
 the sign-off's extraction, with the path-class report. (16) A flow run of

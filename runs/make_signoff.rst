@@ -456,3 +456,53 @@ placed cells, a tile / the top   28,820 / 29,537   29,456 / 30,575   29,060 / 31
 
 Not run here: DRC beyond the windows drawn, and the checks that no tool
 here makes (dynamic drop, electromigration, antennas, device LVS).
+
+Run 11, the head on a new machine
+---------------------------------
+
+Run 11 ran on a fresh clone of ``d286dcb`` beside the project's own
+folder, with an empty build folder, an empty ``HOME`` and
+``SIGNOFF_JOBS=14``, on 2026-12-23 from 16:30 to 17:13 (43 minutes), on a
+machine that had replaced the one of run 10. The head differs from
+``660b647`` only in reports, records and documents. ``make signoff
+RELEASE=1`` ran in one piece and exited 0, with ``SIGNOFF PASS`` for
+``stitch_tile`` (28 passed, 16:47) and ``stitch_top`` (30 passed, 17:11),
+every own check passing and each of the eleven bad cases failing as it
+must::
+
+    figures: ... power_mw=20.013 period_ns=0.833 setup_slack_ns=0.008314 hold_slack_ns=0.003524 ...
+    SIGNOFF PASS stitch_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS stitch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SCAN PASS: 36 chains over 2818 shift cycles
+    setup: flat 0.0103 ns against 0.0102 ns alone, +0.1 ps
+    hold: flat 0.0062 ns against 0.0068 ns alone, -0.6 ps
+    worst position 2.053% against 3%
+    pass  4 of 4 chains from scan_in to scan_out (lengths 2690 2690 2690 2689)
+    chain 32: 2000 flops on clk
+    chain 33: 2000 flops on clk
+    chain 34: 1999 flops on clk
+    chain 35: 99 flops on axi_clk
+
+Every figure of ``runs/signoff.csv`` came out the same, except the top's
+``wire_length_um``: 1,005,468 um against the recorded 1,007,640 um, 0.2%
+apart and within the record's tolerance. ``--only routing`` on the same
+build gave 1.0055e+06 again. Slack, power, cell counts, the router's
+overflow (46 edges) and the trim's picks (six hold cells removed in the
+first round) are those of run 10, and run 10's build is gone with the old
+machine, so whether the top's routing or the measure differs was not
+found. The tile's wire length is the same (302,444 um).
+
+The build then gave the figures of Integration notes that run 10 had not
+printed: ``make clock-insertion`` (the same table as on run 10's build),
+the chain lengths and polarities of the shift check, the power at SS and
+FF by level (``make top-power-corners``: the top's own 26.79 and
+42.28 mW, a tile 16.09 and 25.85 mW, leakage 1.38 mW of the block at SS),
+the ``shift`` slacks of both sign-off reports (setup at least 4.54 ns, SS,
+the top; hold at least 3.5 ps, FF, the tile) and the worst output hold at
+FF, +18.0 ps at ``seg_data[2092]`` from tile 6. That last figure came from
+the flat check's own session at FF, with one more report of the hold paths
+to every output (``report_checks -path_delay min -to [all_outputs]``), run
+by hand and not part of ``make check-flat``.
+
+Not run here: DRC beyond the windows drawn, and the checks that no tool
+here makes (dynamic drop, electromigration, antennas, device LVS).
