@@ -570,4 +570,4 @@ The grade is not closed yet, and the last column says what the head shows
        ``clk`` period less the 40 ps between the clock ports, which the
        SDC gives as inter-clock uncertainty.
      - Top sign-off ``slack`` at SS on the crossing paths; integration
-       notes, section Speed grade at 1.2 GHz.
+       notes, section Clocks.

@@ -64,8 +64,8 @@ Figures of release 1.2's release run of the routed tile and top (commit
 run. Power is at the typical corner over the peak workload's
 measured window (every tile sends a segment each cycle while serving
 neighbour fetches); the drop is static, at that power, with ideal supplies
-at the bump points. Release 1.0's figures, and the power at SS and FF,
-are in Integration notes, section Power.
+at the bump points. Release 1.0's figures, and release 1.2's power at SS
+and FF, are in Integration notes, section Release history.
 
 =========================================  ===============================
 figure                                     value

@@ -11,7 +11,7 @@ Conventions
 Every signal is active high unless its name ends in ``_n``. A transfer on a
 valid/ready pair happens on a rising edge of ``clk`` at which both are 1.
 Once offered, a segment and its valid stay unchanged until the segment is
-taken.
+taken. A descriptor that has not been accepted may be changed or withdrawn.
 A sample is 10 bits. A store word and a segment hold 32 samples, sample
 ``i`` in bits ``10*i+9`` to ``10*i``. Store word ``w`` of a picture row holds
 columns ``32*w`` to ``32*w+31``.
@@ -38,7 +38,8 @@ Fetch results
 A descriptor asks for a block of ``width`` by ``height`` samples whose top
 left sample is at column ``x`` and row ``y`` of reference picture number
 ``pic`` held in store slot ``slot``. Both ``x`` and ``y`` are signed and may
-lie outside the picture.
+lie outside the picture. Every row ``r(j)`` must lie in the tile's
+stripe or in a neighbour's.
 
 Block row ``j`` (0 to ``height-1``) reads picture row
 ``r(j) = clamp(y + j, 0, PIC_HEIGHT-1)``. The row belongs to the north
@@ -92,6 +93,8 @@ Picture numbers are therefore compared within half of their range, and the
 cores must keep these rules:
 
 * Cores that are neighbours are never more than 63 pictures apart.
+* While a block that a core asked for is not yet delivered, the core's
+  ``wm_pic`` moves on by at most one picture.
 * A descriptor for a reference picture more than 64 pictures older than
   the requesting core's current picture carries the current picture number
   minus 64 (mod 256) in place of the real one. The slot still selects the
@@ -108,8 +111,9 @@ one), and other tiles are not affected.
 
 The watermarks pass one register in the top and one at the tile's input.
 The gate compares a read with the watermark of the previous cycle, so a
-read that was held leaves the gate in the fourth cycle after the cycle in
-which the releasing watermark is at the ``wm_*`` ports.
+read that was held reaches the ``store_req`` ports of its own store 4
+cycles, and of a neighbour's store 7 cycles, after the cycle in which the
+releasing watermark is at the ``wm_*`` ports.
 
 Store port
 ----------
@@ -121,7 +125,7 @@ data in cycle ``t+2``) and never stalls. The store serves the tile's own
 reads and those of both neighbours, one a cycle. When more than one
 requester is waiting, the grants rotate: after a local read come the north
 neighbour's and then the south neighbour's, and a requester with nothing to
-read is skipped.
+read, or with no free place for its word, is skipped.
 
 Latency
 -------
@@ -134,7 +138,8 @@ For an isolated block that crosses a stripe boundary, with ``seg_ready`` at
   accepted (limit 9);
 * a store word that completes a segment leaves as that segment on the
   requesting core's ``seg_*`` ports 6 cycles after it was on the serving
-  store's ``store_rsp_data`` (limit 10).
+  store's ``store_rsp_data`` (limit 10). At ``STITCH_DEPTH`` 2 a word after
+  the first two of a run can wait for a response credit, within the limit.
 
 A tile sustains one segment a cycle for blocks in its own stripe and for
 blocks wholly in a neighbour's stripe, as long as each row needs one read
@@ -163,9 +168,9 @@ each spine link and in the west port strip, because it must reach the
 whole column within one cycle. The reset must be held for at least four
 cycles of its clock. In ``test_mode`` the pins drive the domains directly,
 past the synchronisers and the distribution registers, so readies and
-valids are 0 at every edge at which a pin is low, one rising edge with the
-pin low resets the domain, and the first edge after the pin rises can
-accept a transfer.
+valids are 0 at every edge at which a pin is low. ``rst_n`` must be low
+over at least two rising edges of ``clk``, and ``axi_rst_n`` over one of
+``axi_clk``, and the first edge after the pin rises can accept a transfer.
 
 A port never accepts a transfer while the logic behind it is in reset.
 From the edge at which its reset asserts (for the core domain, the
@@ -211,14 +216,18 @@ The interface runs on ``axi_clk``, which is ``clk`` divided by two, with
 rising edges aligned at the ports. ``ID`` and ``SYS`` live in the AXI
 domain. All other registers live in the core domain and are reached
 through a request that crosses between the two clocks as a timed,
-synchronous path. An access takes a few ``axi_clk`` cycles. The interface
-handles one access at a time. When a read and a write are both offered in
-the same cycle, the write is done first and the read returns the new
-value. A write of which the address or the data has already been accepted goes
-before any read that is waiting. Byte strobes are honoured. Bits that the
-table does not name read as 0 and ignore writes. Writes to read-only
-registers are ignored and answered OKAY. An address that holds no register is answered with
-DECERR.
+synchronous path. An access takes a few ``axi_clk`` cycles. An access
+that finds the interface idle always takes the same number of cycles from
+its last address or data handshake. The interface handles one access at a
+time. When a read and a write are both offered in the same cycle, the
+write is done first and the read returns the new value. A write of which
+the address or the data has already been accepted goes before any read
+that is waiting. Byte strobes are honoured. Bits that the table does not
+name read as 0 and ignore writes. Writes to read-only registers are
+ignored and answered OKAY. An address that holds no register is answered
+with DECERR.
+
+Address bits 1:0 are ignored.
 
 =========  ==================  ======  =====  ===================================================
 offset     name                access  reset  contents
@@ -247,7 +256,11 @@ that neighbour and cleared when all response credits are back.
 
 The reset values describe an 8K picture in eight equal stripes:
 ``PIC_WIDTH`` 7680, ``PIC_HEIGHT`` 4320 and ``STRIPE_FIRST[c]`` = 540 c.
-While ``ENABLE`` is 0, ``fetch_ready`` is 0 at every tile.
+While ``ENABLE`` is 0, ``fetch_ready`` is 0 at every tile, from the cycle
+in which the write that clears it raises ``axi_bvalid``. Clearing
+``ENABLE`` stops new descriptors, and blocks in flight complete. Software
+must change ``PIC_SIZE`` and ``STRIPE_FIRST`` only with ``ENABLE`` at 0 and
+all tiles idle. A change under traffic can give wrong samples.
 
 An ``ERRORS`` counter counts every error, also on consecutive cycles. A
 write that clears it in the same cycle as an error leaves it at 1.
@@ -306,24 +319,16 @@ first access after ``rst_n``       served as usual: both read 0 unless tile 0 wa
                                    after the reset ends reads the count so far
 =================================  =================================================
 
-Configuration is taken by each descriptor as it enters the fetch
-splitter. A write during traffic therefore changes the blocks whose
-descriptors enter after the write reaches the core domain, and no block is
-served with a mix of old and new values. Software should change
-``PIC_SIZE`` and ``STRIPE_FIRST`` only with ``ENABLE`` at 0 and all tiles
-idle. Clearing ``ENABLE`` stops new descriptors, and blocks in flight
-complete.
-
 Clocks
 ------
 
-=============  ======  =========================================================
-clock          period  notes
-=============  ======  =========================================================
-``clk``        1.0 ns  core domain: tiles, spine, watermarks, configuration
-``axi_clk``    2.0 ns  AXI4-Lite interface; ``clk`` divided by two, synchronous
-both, shift    10 ns   scan shift, ``scan_en`` at 1
-=============  ======  =========================================================
+=============  ========  =========================================================
+clock          period    notes
+=============  ========  =========================================================
+``clk``        0.833 ns  core domain: tiles, spine, watermarks, configuration
+``axi_clk``    1.666 ns  AXI4-Lite interface; ``clk`` divided by two, synchronous
+both, shift    10 ns     scan shift, ``scan_en`` at 1
+=============  ========  =========================================================
 
 The rising edges of ``axi_clk`` must reach the ports within 40 ps of a
 rising edge of ``clk``. The constraints add this skew as inter-clock

@@ -14,8 +14,8 @@ aligned 32-sample row segments.
 The design has two levels. ``stitch_tile`` is hardened once and placed
 eight times, one per core. ``stitch_top`` holds the eight tiles, the spine,
 the watermark registers and the AXI4-Lite register block. All buffers are
-flops, so there are no macros. The process is ASAP7 at 1.0 GHz (SS,
-0.63 V, 100 C).
+flops, so there are no macros. The process is ASAP7, and ``clk`` runs at
+1.2 GHz (833 ps at SS, 0.63 V, 100 C).
 
 =====  ================  ================================  =======================  ==========================
 level  module            instances                         planned cells            routing layers
@@ -594,26 +594,26 @@ for the rest of its grid.
 Clocks
 ------
 
-=============  ======  ==================================================
-clock          period  source
-=============  ======  ==================================================
-``clk``        1.0 ns  core clock, all tile and spine logic
-``axi_clk``    2.0 ns  ``clk`` divided by two at the clock source, rising
-                       edges aligned with ``clk`` at the ports
-both, shift    10 ns   scan shift
-=============  ======  ==================================================
+=============  ========  ==================================================
+clock          period    source
+=============  ========  ==================================================
+``clk``        0.833 ns  core clock, all tile and spine logic
+``axi_clk``    1.666 ns  ``clk`` divided by two at the clock source, rising
+                         edges aligned with ``clk`` at the ports
+both, shift    10 ns     scan shift
+=============  ========  ==================================================
 
 Only the AXI4-Lite interface in ``axi_regs`` runs on ``axi_clk``. The
 configuration and the counters sit in the core domain, next to the
 interface, so the long wires to the tiles are ``clk`` to ``clk`` paths.
 Because the two clocks are synchronous, the crossings are ordinary timed
-paths with no synchroniser. Launch and capture are 1.0 ns apart in both
+paths with no synchroniser. Launch and capture are 0.833 ns apart in both
 directions (an ``axi_clk`` edge to the next ``clk`` edge, and a ``clk`` edge
 between two ``axi_clk`` edges to the next ``axi_clk`` edge). This is the
 synchronous window.
 
-Separate trees for the two clocks would differ by about 250 ps and take a
-quarter of that window. The ``axi_clk`` tree is therefore built to the
+Separate trees for the two clocks would differ by about 250 ps and take
+nearly a third of that window. The ``axi_clk`` tree is therefore built to the
 insertion delay of ``clk`` at the crossing registers (section Clock
 distribution), and the latency of both clocks there and the inter-clock
 setup and hold are reported at SS and FF after the clock tree is built.
@@ -711,8 +711,9 @@ which its reset copy asserts, and no handshake completes in reset.
 
 The tile's outputs come from registered state and are not gated by
 ``rst_n``. Gating them inside the tile would put a path from the reset pin
-on the east edge to the west outputs, and with the budgets below it would
-have 1.0 - 0.30 - 0.60 - 0.03 = 0.07 ns to cross about 90 um. The top gates
+on the east edge to the west outputs, and with the budgets below that path
+would have 0.833 - 0.30 - 0.60 - 0.03 = -0.10 ns, less than nothing, to
+cross about 90 um. The top gates
 each core's ``fetch_ready``, ``seg_valid`` and ``store_req_valid`` in the
 west port strip with that core's reset copy instead. On the east side the
 spine registers are reset in the same cycle and drop what the tiles send.
@@ -756,10 +757,10 @@ Port budgets
 The top's budgets are the specification's. They are measured from the mean
 clock arrival at the registers, at ``clk`` unless noted, and each
 interface's figure holds in both directions. Ports are driven by a
-BUFx4 and loaded with 4 fF. The figures stay in picoseconds in the
-1.2 GHz grade, because the cores' side of each boundary does not shrink
-with the clock, so the block's own share of each cycle is 167 ps less than
-at 1.0 GHz (334 ps for AXI4-Lite).
+BUFx4 and loaded with 4 fF. The figures are given in picoseconds and do
+not follow the clock period, because the cores' side of each boundary does
+not shrink with the clock. The block's own share is what is left of the
+833 ps cycle (1,666 ps for AXI4-Lite).
 
 ========================  ===========  ============  ==========================
 top ports                 input delay  output delay  inside at 833 ps, less 30

@@ -93,7 +93,7 @@ wire.
 
 The figures come from OpenROAD sessions on the sign-off's layout and SPEF
 of each corner, with the ``func`` constraints of ``d5c44c3`` (Integration
-notes, section Clock insertion delay), and for release 1.0 on the same
+notes, section Release history), and for release 1.0 on the same
 files of ``build/so_top_rel`` with the constraints of ``4573693``. Wire is
 the sum of the net delays along the clock path, cells the sum of the cell
 delays. Their totals give the sign-off's arrival of each register to
